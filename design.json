@@ -15,7 +15,8 @@
   "bench": {
     "top": "idmap_tb",
     "files": ["model/idmap_ref.sv", "tb/idmap_bench_pkg.sv", "tb/axi_slave.sv", "tb/l2_driver.sv",
-              "tb/ahb_master.sv", "tb/tap_driver.sv", "tb/idmap_tb.sv"],
+              "tb/ahb_master.sv", "tb/tap_driver.sv", "tb/macro_monitor.sv",
+              "tb/idmap_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -13,4 +13,13 @@ package idmap_bench_pkg;
     bit         pause_after;
   endclass
 
+  // Windows in which the register-file monitors check their ports. The bench opens and closes
+  // them; each monitor counts itself in when it has checked a window that closed.
+  bit march_window;
+  bit clock_window;
+  int clock_window_cycles;
+  int march_checked;
+  int clock_checked;
+  int monitor_failures;
+
 endpackage

@@ -461,7 +461,7 @@ module idmap_tb;
 
   function automatic void finish_run();
     int total;
-    total = failures + u_slave.failures + u_ahb.failures + u_tap.failures;
+    total = failures + u_slave.failures + u_ahb.failures + u_tap.failures + monitor_failures;
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1569,8 +1569,11 @@ module idmap_tb;
     note("TAP reset in mid-traffic passed");
 
     // With scan_mode high the reset bypasses its synchronizer and traffic runs with the gates open
+    // The clock gates must stay open all along, which each register file's port clocks show
     clk_edge();
     scan_mode = 1;
+    cycles(2);
+    clock_open();
     u_slave.read_latency = 6;
     u_slave.write_latency = 6;
     random_commands(80, 50, 10, 0, pool);
@@ -1580,6 +1583,7 @@ module idmap_tb;
     core_reset_end(1);
     random_commands(40, 50, 10, 0, pool);
     drain(5000, "traffic after a reset in scan mode");
+    clock_close("in scan mode");
     clk_edge();
     scan_mode = 0;
     note("reset and traffic in scan mode passed");
@@ -1811,6 +1815,49 @@ module idmap_tb;
 
   // A passed run, which closed R for at least one pass over 128 words in each of March C-'s six
   // elements and for under a thousand cycles
+  // Register-file monitor windows. Each of the 11 register files has a monitor bound to it, and
+  // each must report the window checked, so that a monitor that is missing fails too.
+  localparam int REGISTER_FILES = 11;
+
+  task automatic march_open();
+    @(negedge clk);
+    march_window = 1;
+  endtask
+
+  task automatic march_close(input string when);
+    int checked_before;
+    checked_before = march_checked;
+    @(negedge clk);
+    march_window = 0;
+    #(1ns);
+    if (march_checked - checked_before != REGISTER_FILES) begin
+      fail($sformatf("%0d of %0d register files checked March C- %s", march_checked - checked_before, REGISTER_FILES,
+                     when));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (clock_window) clock_window_cycles++;
+  end
+
+  task automatic clock_open();
+    @(negedge clk);
+    clock_window_cycles = 0;
+    clock_window = 1;
+  endtask
+
+  task automatic clock_close(input string when);
+    int checked_before;
+    checked_before = clock_checked;
+    @(negedge clk);
+    clock_window = 0;
+    #(1ns);
+    if (clock_checked - checked_before != REGISTER_FILES) begin
+      fail($sformatf("%0d of %0d register files checked their clocks %s", clock_checked - checked_before,
+                     REGISTER_FILES, when));
+    end
+  endtask
+
   task automatic expect_pass(input bit [15:0] status, input string when);
     if (status[3:0] !== 4'b1100 || status[14:4] !== 11'd0) begin
       fail($sformatf("BIST %s: busy %b running %b done %b pass %b fail %b", when, status[0], status[1], status[2],
@@ -1880,6 +1927,7 @@ module idmap_tb;
     hold_run_seen = 0;
     hold_cycles = 0;
     hold_watch = 1;
+    march_open();
     bist_select(IR_MBIST_CTRL);
     selects = u_tap.dr_selects;
     fork
@@ -1893,6 +1941,7 @@ module idmap_tb;
     bist_wait(ran, 30000);
     hold_watch = 0;
     bist_status(status);
+    march_close("in the first run");
     if (!ran) fail("BIST never seen running");
     if (!hold_run_seen || hold_cycles == 0) fail("no hold of the request channel ahead of the run");
     hold_delay = int'(hold_start_cycle - select_cycle);
@@ -2007,9 +2056,11 @@ module idmap_tb;
 
     // A clean run after both aborts
     bist_window = 1;
+    march_open();
     bist_request();
     bist_wait(ran, 30000);
     bist_status(status);
+    march_close("in the run after the aborts");
     expect_pass(status, "run after the aborts");
     bist_window = 0;
     check_counters("after BIST");
