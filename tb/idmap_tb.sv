@@ -24,10 +24,18 @@ module idmap_tb;
     forever #(2.5ns) fab_clk = ~fab_clk;
   end
 
+  // TCK can be parked low between edges, as a tester or a debugger does
+  bit tck_park;
+
   initial begin
     tap_tck = 0;
+    tck_park = 0;
     #(3.7ns);
-    forever #(10ns) tap_tck = ~tap_tck;
+    forever begin
+      #(10ns);
+      if (tap_tck == 1'b0 && tck_park) wait (!tck_park);
+      tap_tck = ~tap_tck;
+    end
   end
 
   // Resets; the L2 and the interconnect are reset with the core
@@ -2054,6 +2062,8 @@ module idmap_tb;
     drain(5000, "traffic after a core reset abort");
     note("core reset aborted the run");
 
+    run_parked_tck();
+
     // A clean run after both aborts
     bist_window = 1;
     march_open();
@@ -2064,6 +2074,106 @@ module idmap_tb;
     expect_pass(status, "run after the aborts");
     bist_window = 0;
     check_counters("after BIST");
+  endtask
+
+  // Park TCK low after the given number of rising edges, for the given number of core cycles
+  task automatic park_tck(input int edges, input int core_cycles);
+    repeat (edges) @(posedge tap_tck);
+    tck_park = 1;
+    @(negedge tap_tck);
+    cycles(core_cycles);
+    tck_park = 0;
+  endtask
+
+  // A start with TCK parked at each edge from Update-DR of MBIST_CTRL to the acknowledge's return,
+  // for longer than a run; with TRST while it is parked; and status scans with TCK parked
+  // mid-handshake while a run ends. Counted from Select-DR, the fifth edge enters Update-DR.
+  task automatic run_parked_tck();
+    bit [31:0] out;
+    bit [15:0] status;
+    bit ran;
+    int selects;
+    bit done_seen;
+
+    for (int k = 0; k < 5; k++) begin
+      bist_window = 1;
+      march_open();
+      bist_select(IR_MBIST_CTRL);
+      selects = u_tap.dr_selects;
+      fork
+        u_tap.dr_scan(1, 32'd1, out);
+        begin
+          wait (u_tap.dr_selects != selects);
+          park_tck(4 + k, 1500);
+        end
+      join
+      bist_wait(ran, 30000);
+      bist_status(status);
+      march_close($sformatf("with TCK parked %0d edges after Update-DR", k));
+      expect_pass(status, $sformatf("with TCK parked %0d edges after Update-DR", k));
+      bist_window = 0;
+    end
+    note("starts with TCK parked around Update-DR each ran once and passed");
+
+    // TRST while TCK is parked with the start request out aborts the run, and none follows
+    for (int k = 2; k < 4; k++) begin
+      bist_window = 1;
+      bist_select(IR_MBIST_CTRL);
+      selects = u_tap.dr_selects;
+      fork
+        u_tap.dr_scan(1, 32'd1, out);
+        begin
+          wait (u_tap.dr_selects != selects);
+          repeat (4 + k) @(posedge tap_tck);
+          tck_park = 1;
+          @(negedge tap_tck);
+          cycles(200);
+          expect_running(1, "with TCK parked after a start");
+          tap_trst_n = 0;
+          cycles(10);
+          tap_trst_n = 1;
+          cycles(1500);
+          tck_park = 0;
+        end
+      join
+      expect_running(0, "after TRST with TCK parked");
+      bist_status(status);
+      if (status !== 16'h0) fail($sformatf("MBIST_STATUS %h after a run aborted by TRST with TCK parked", status));
+      cycles(1500);
+      expect_running(0, "well after TRST with TCK parked");
+      bist_window = 0;
+    end
+    note("TRST with TCK parked aborted the run, and no run followed");
+
+    // Status scans with TCK parked at each edge of a scan while a run ends. The spec asks
+    // a driver to poll: within three scans after TCK runs again, done and pass must show,
+    // and each scan reads either running or done with pass.
+    for (int k = 0; k < 8; k++) begin
+      bist_window = 1;
+      bist_request();
+      cycles(100);
+      bist_select(IR_MBIST_STATUS);
+      fork
+        u_tap.dr_scan(16, $urandom(), out);
+        park_tck(1 + k, 1500);
+      join
+      done_seen = 0;
+      for (int scan = 0; scan < 4 && !done_seen; scan++) begin
+        status = (scan == 0) ? out[15:0] : 16'h0;
+        if (scan > 0) begin
+          u_tap.dr_scan(16, $urandom(), out);
+          status = out[15:0];
+        end
+        if (status === 16'b1100) begin
+          done_seen = 1;
+        end else if (status !== 16'b0010 || scan == 3) begin
+          fail($sformatf("status scan %0d with TCK parked %0d edges in read %h", scan, k, status));
+          done_seen = 1;
+        end
+      end
+      bist_window = 0;
+    end
+    note("status scans with TCK parked while a run ended showed done and pass within three scans");
   endtask
 
   task automatic expect_running(input bit running, input string when);
