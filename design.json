@@ -15,15 +15,14 @@
   "bench": {
     "top": "idmap_tb",
     "files": ["model/idmap_ref.sv", "tb/idmap_bench_pkg.sv", "tb/axi_slave.sv", "tb/l2_driver.sv",
-              "tb/ahb_master.sv", "tb/tap_driver.sv", "tb/macro_monitor.sv",
-              "tb/idmap_tb.sv"],
+              "tb/ahb_master.sv", "tb/tap_driver.sv", "tb/idmap_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=ordering", "+test=device",
                  "+test=errors", "+test=deadlock", "+test=resets", "+test=registers",
-                 "+test=mbist", "+test=collisions", "+test=random"]
+                 "+test=mbist", "+test=collisions", "+test=random", "+test=tck"]
   },
   "spec": "doc/specification.rst",
   "model": "model/idmap_ref.sv",

@@ -381,6 +381,7 @@ module idmap_tb;
   logic [144:0] payload_held [5];
   int         rready_low_run;
   int         last_run_cycles;
+  int         bist_runs_seen;
   bit         hold_watch;
   bit         hold_run_seen;
   int         hold_cycles;
@@ -429,6 +430,7 @@ module idmap_tb;
     for (int i = 0; i < 5; i++) payload_held[i] = '0;
     rready_low_run = 0;
     last_run_cycles = 0;
+    bist_runs_seen = 0;
     hold_watch = 0;
     hold_run_seen = 0;
     hold_cycles = 0;
@@ -700,6 +702,7 @@ module idmap_tb;
         rready_low_run++;
       end else if (rready_low_run > 0) begin
         last_run_cycles = rready_low_run;
+        if (rready_low_run >= 6 * 128) bist_runs_seen++;
         rready_low_run = 0;
       end
 
@@ -1823,9 +1826,13 @@ module idmap_tb;
 
   // A passed run, which closed R for at least one pass over 128 words in each of March C-'s six
   // elements and for under a thousand cycles
-  // Register-file monitor windows. Each of the 11 register files has a monitor bound to it, and
-  // each must report the window checked, so that a monitor that is missing fails too.
+  // Register-file monitor windows. The bench itself never reaches inside the design; the
+  // project's own monitor check (tb/macro_monitor.sv) binds a monitor to each of the 11
+  // register files and runs with +monitors, and then each must report every window checked,
+  // so that a monitor that is missing fails too. Without +monitors the windows are inert.
   localparam int REGISTER_FILES = 11;
+  bit monitors_bound;
+  initial monitors_bound = $test$plusargs("monitors");
 
   task automatic march_open();
     @(negedge clk);
@@ -1838,7 +1845,7 @@ module idmap_tb;
     @(negedge clk);
     march_window = 0;
     #(1ns);
-    if (march_checked - checked_before != REGISTER_FILES) begin
+    if (monitors_bound && march_checked - checked_before != REGISTER_FILES) begin
       fail($sformatf("%0d of %0d register files checked March C- %s", march_checked - checked_before, REGISTER_FILES,
                      when));
     end
@@ -1860,7 +1867,7 @@ module idmap_tb;
     @(negedge clk);
     clock_window = 0;
     #(1ns);
-    if (clock_checked - checked_before != REGISTER_FILES) begin
+    if (monitors_bound && clock_checked - checked_before != REGISTER_FILES) begin
       fail($sformatf("%0d of %0d register files checked their clocks %s", clock_checked - checked_before,
                      REGISTER_FILES, when));
     end
@@ -2062,8 +2069,6 @@ module idmap_tb;
     drain(5000, "traffic after a core reset abort");
     note("core reset aborted the run");
 
-    run_parked_tck();
-
     // A clean run after both aborts
     bist_window = 1;
     march_open();
@@ -2096,6 +2101,8 @@ module idmap_tb;
     bit done_seen;
 
     for (int k = 0; k < 5; k++) begin
+      int runs_before;
+      runs_before = bist_runs_seen;
       bist_window = 1;
       march_open();
       bist_select(IR_MBIST_CTRL);
@@ -2111,12 +2118,20 @@ module idmap_tb;
       bist_status(status);
       march_close($sformatf("with TCK parked %0d edges after Update-DR", k));
       expect_pass(status, $sformatf("with TCK parked %0d edges after Update-DR", k));
+      cycles(1200);
+      expect_running(0, $sformatf("1,200 cycles after a run with TCK parked %0d edges after Update-DR", k));
+      if (bist_runs_seen - runs_before != 1) begin
+        fail($sformatf("%0d runs closed R for a start with TCK parked %0d edges after Update-DR",
+                       bist_runs_seen - runs_before, k));
+      end
       bist_window = 0;
     end
     note("starts with TCK parked around Update-DR each ran once and passed");
 
     // TRST while TCK is parked with the start request out aborts the run, and none follows
     for (int k = 2; k < 4; k++) begin
+      int runs_before;
+      runs_before = bist_runs_seen;
       bist_window = 1;
       bist_select(IR_MBIST_CTRL);
       selects = u_tap.dr_selects;
@@ -2141,13 +2156,16 @@ module idmap_tb;
       if (status !== 16'h0) fail($sformatf("MBIST_STATUS %h after a run aborted by TRST with TCK parked", status));
       cycles(1500);
       expect_running(0, "well after TRST with TCK parked");
+      if (bist_runs_seen != runs_before) fail("a full run closed R after TRST with TCK parked");
       bist_window = 0;
     end
     note("TRST with TCK parked aborted the run, and no run followed");
 
-    // Status scans with TCK parked at each edge of a scan while a run ends. The spec asks
-    // a driver to poll: within three scans after TCK runs again, done and pass must show,
-    // and each scan reads either running or done with pass.
+    // Status scans with TCK parked at each edge of a scan while a run ends. The interface
+    // specification asks a driver to poll: within three scans after TCK runs again, done and
+    // pass must show, and each scan reads either running or done with pass. From the third
+    // edge on, Capture-DR has passed before TCK stops, about 300 cycles into the run, so that
+    // scan must read running.
     for (int k = 0; k < 8; k++) begin
       bist_window = 1;
       bist_request();
@@ -2164,7 +2182,10 @@ module idmap_tb;
           u_tap.dr_scan(16, $urandom(), out);
           status = out[15:0];
         end
-        if (status === 16'b1100) begin
+        if (scan == 0 && k >= 2 && status !== 16'b0010) begin
+          fail($sformatf("status captured before TCK parked %0d edges in read %h, not running", k, status));
+          done_seen = 1;
+        end else if (status === 16'b1100) begin
           done_seen = 1;
         end else if (status !== 16'b0010 || scan == 3) begin
           fail($sformatf("status scan %0d with TCK parked %0d edges in read %h", scan, k, status));
@@ -2384,6 +2405,7 @@ module idmap_tb;
       "resets":     run_resets();
       "registers":  run_registers();
       "mbist":      run_mbist();
+      "tck":        run_parked_tck();
       "collisions": run_collisions();
       "random":     run_random();
       default:      fail({"unknown test ", test_name});
