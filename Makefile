@@ -116,7 +116,7 @@ ci:
 	@$(call run_steps,$(CI_STEPS),ci)
 
 # The whole sign-off on the final layout, and the project's own checks
-SIGNOFF_STEPS := equivalence check check-reset-x check-bist check-scan signoff-run
+SIGNOFF_STEPS := equivalence check check-reset-x check-bist check-scan check-monitors signoff-run
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 

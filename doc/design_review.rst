@@ -69,7 +69,8 @@ Findings of the first review
      - The TAP's flip-flops reset asynchronously from ``tap_trst_n`` and stay off the scan
        chains.
      - Four-state reset script (TCK at 0, TRST low, no X on ``l2_req_ready``,
-       ``axi_rready``, ``tap_tdo``). ``mbist``, an IR scan from the first TCK edge after TRST
+       ``axi_rready``, ``tap_tdo``). ``mbist``, an IR scan from the first TCK edge after TRST,
+       and TRST with TCK parked after a start (the run aborts and none follows)
    * - DR-07
      - high
      - The first AHB transfer after ``fab_rst_n`` rose was dropped but answered OKAY, and a

@@ -21,12 +21,17 @@ every port from bench models:
   one transaction at a time and holds ARREADY until WLAST, and a device model with a
   read-to-clear register at offset 8,
 * an AHB-Lite master on ``fab_clk``,
-* a TAP driver on ``tap_tck`` that samples TDO on the rising edge.
+* a TAP driver on ``tap_tck`` that samples TDO on the rising edge, with TCK that the bench can
+  park low between any two edges,
+* for the project's own monitor check only, a monitor bound to each of the 11 register files
+  by its model's module name (below).
 
 Every run applies each clock at its own period (``clk`` 1.25 ns, ``fab_clk`` 5 ns, ``tap_tck``
 20 ns) and every reset at its level. Each run has a watchdog, prints its progress, and ends with
 ``BENCH PASS``. A ``BENCH FAIL``, an ``$error``, a failed assertion or a time-out fails it. The
 bench never sizes itself to ``SLOTS``, reaches inside the design, uses DPI or writes files.
+The register-file monitors, which read the macros' ports, are compiled only into the own
+monitor check, never into the bench that the sign-off command runs.
 
 The runs build in Verilator and also run in the project's four-state simulator. Sign-off
 reruns them on the netlists from random and all-ones starts, so no output is judged before
@@ -40,6 +45,29 @@ return (core, tag, data, error, last and the order per core), every acknowledgem
 request (ID, address, length, size, burst, cache, protection, strobes and data), the counters
 and the register reads, and it holds the latency bounds. The bench compares the block's outputs
 with it in every cycle, valid or not, so idle values and ready behaviour are checked too.
+
+Register-file monitors
+----------------------
+
+``make check-monitors`` compiles the bench with ``tb/macro_monitor.sv``, which binds a monitor
+to each register file's model, and runs ``mbist``, ``tck`` and ``resets`` with ``+monitors``.
+Two windows use the monitors:
+
+* March window, around two full BIST runs in the ``mbist`` run and each start of the ``tck`` run:
+  every access of each register file must follow March C- as the specification gives it (up w0,
+  up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0 over 128 words, or 64 for the staging
+  files), with solid data and a full write mask, the reads of an element after the last write
+  of the one before, each write after the read of its own word, and no other access. When the
+  window closes each file must have seen exactly five reads and five writes of every word, so a
+  run repeated or cut short fails too.
+* Clock window, over the scan-mode traffic of the ``resets`` run: both port clocks of each file
+  must rise on every core clock edge, since ``scan_mode`` opens every clock gate.
+
+With ``+monitors`` the bench fails a window that fewer than 11 monitors report, so a monitor
+that is not bound fails rather than passing unseen. Without it the windows check nothing. Two
+planted faults show that each window can fail (see Own scripts), and at commit 7e0cb17, when
+the monitors were briefly part of the sign-off bench, its mutants run saw them catch a write
+enable stuck on in the last element and a write clock gate whose test enable was stuck low.
 
 Runs
 ----
@@ -81,16 +109,17 @@ Runs
      -
    * - ``resets``
      - Each reset alone in mid-traffic, and an access in the first cycle after each ends
-       (DR-07).
+       (DR-07); traffic and a core reset in scan mode, with the clock window open.
      -
    * - ``registers``
      - Every AHB-Lite register, ERROR during a core reset, the slot-limit crossing, and a
        fabric reset during a pending limit write (second review, case 3).
      -
    * - ``mbist``
-     - BIST through the TAP on all 11 macros passing, the start swept over core cycles around
-       a read and a line write (DR-08, M-1), a start with slots in use reporting busy at once
-       (case 4), a TAP reset abort, and an IR scan from the first TCK edge after TRST (DR-06).
+     - BIST through the TAP on all 11 macros passing, with the March window on the first and
+       last runs, the start swept over core cycles around a read and a line write (DR-08,
+       M-1), a start with slots in use reporting busy at once (case 4), a TAP reset abort, and
+       an IR scan from the first TCK edge after TRST (DR-06).
      -
    * - ``collisions``
      - Slot store reads and writes meeting on one word (drain against allocation and B lookup
@@ -101,9 +130,23 @@ Runs
      - Long random mixed traffic with random stalls and slot-limit changes, against the
        reference model.
      -
+   * - ``tck``
+     - TCK parked low for longer than a run. At each of the five edges from Update-DR of
+       MBIST_CTRL to the acknowledge's return, the start runs once (one full run closes R) and
+       passes; TRST while parked after a start aborts the run, MBIST_STATUS reads 0 and no full
+       run follows; status scans parked at each of eight edges while a run ends read running
+       (always, once Capture-DR came before the stop) or done with pass, and show done within
+       three scans.
+     -
 
 Every run also checks that a transfer carrying a beat of an accepted line write is never
 refused, through BIST starts included.
+
+The three parts of ``tck`` were each seen to fail in the project's simulator on a copy of the
+RTL with one fault: a BIST engine that ignores the TAP's reset failed the TRST part (MBIST_STATUS
+read 000c, and a full run followed); a start request that is not cleared at launch failed the
+parked starts (three and four runs for one start); and a status copy that stops refreshing once
+it holds done failed the status scans (000c captured during a run).
 
 Tests from the model check
 --------------------------
@@ -155,20 +198,24 @@ fail once on a planted fault, which the sign-off configuration records.
      - Planted fault
    * - Four-state reset run (``make check-reset-x``)
      - With TCK at 0 and TRST low through the release of ``rst_n``, no X on
-       ``l2_req_ready``, ``axi_rready`` or ``tap_tdo`` (DR-06). Runs on the RTL and the placed
-       netlist.
+       ``l2_req_ready``, ``axi_rready`` or ``tap_tdo`` (DR-06). Runs on the RTL and the final
+       routed netlist.
      - TDO without TRST
    * - BIST through the TAP (``make check-bist``)
      - An IR scan, a BIST start and the status read back on all 11 macros, on the RTL and the
-       placed netlist.
+       final routed netlist.
      - A stuck macro bit
    * - Scan shift (``make check-scan``)
-     - A pattern shifted through every chain of the placed netlist, in the order of the chain
+     - A pattern shifted through every chain of the final routed netlist, in the order of the chain
        description, comes out intact.
      - A chain one flip-flop short
    * - SLVT share (``make synth``, ``make check``)
      - SLVT cells are at most 25% of instances.
      - A netlist of SLVT cells
+   * - Register-file monitors (``make check-monitors``)
+     - The ``mbist``, ``tck`` and ``resets`` runs with a monitor on each register file: March
+       C- order in BIST runs, and port clocks on every edge in scan mode (above).
+     - Writes in March C-'s last element; clock gates closed in scan mode
    * - Floorplan and scan targets (``make check-floorplan``)
      - Utilization, keep-outs, pin sides, macro orientation, chain balance and routing layers
        of the placed design.
@@ -197,10 +244,51 @@ and reruns the bench against each. The bench must catch 26 of 30 drawn over all 
 14 of 20 drawn in control logic. A mutant counts as caught when some output differs in some
 cycle, valid or not, which is why the bench checks idle values and ready behaviour as well as
 transactions. A survivor is answered with a better test, never with a change to the design.
-The first round caught 19 of 30 over all modules and 18 of 20 in control logic. Its survivors
-point at the TAP's status snapshot, the BIST hold and run length as seen at the ports, a BIST
-start that meets a write beat in the west register, back-to-back reads of core registers, list
-lookups in the cycle of a pop, and ``scan_mode``. Coverage is collected from RTL freeze on.
+The first round caught 19 of 30 over all modules and 18 of 20 in control logic; tests of
+resets, register reads and BIST starts raised that to 22 of 30 and 20 of 20. Two further rounds
+followed: monitors bound to the register files caught two more (24 of 30 at commit 7e0cb17), but
+the sign-off command's design check forbids a bench that reaches inside the design, so they
+moved to the own monitor check, and the sign-off figure is 22 of 30 again; tests with TCK parked
+around starts, across TRST and in status scans (the ``tck`` run) caught none. The bar of 26 is
+missed, and the item stands on the pending list. The eight survivors, by reasoning on the RTL and
+not by proof (the sign-off command's bounded proof left each undecided):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Survivor
+     - Why no test at the ports sees it
+   * - ``mbist.sv`` 259: the BIST step's write enable stuck at 1
+     - March C-'s last element then also writes 0 over each word that holds 0, which changes no
+       word and no result. Only the register files' pins show it; the own monitor check
+       catches it.
+   * - ``clock_gate.sv`` 9: a reorder-buffer write clock gate's test enable stuck at 0
+     - In scan mode that gate then opens only on writes, which the macro takes alike. Only its
+       clock pin shows it; the own monitor check catches it.
+   * - ``mbist.sv`` 187: the finish count's compare inverted for the hold register alone
+     - The hold register drops three cycles early, but the intake is held by the hold or the
+       running flag, and the running flag falls in the same cycle as before.
+   * - ``control_regs.sv`` 223: the register-read select loaded in every fabric cycle
+     - The select follows the address of the last AHB transfer, which can't change while a core
+       read waits, because the bus is stalled; the core samples it once, at the request. The
+       mutant breaks only the crossing rule (held while request or acknowledge is high), which
+       matters for metastability, not in zero-delay simulation.
+   * - ``tap_controller.sv`` 247: the status request toggled on every TCK edge
+     - The core answers in about 4 ns, well inside a TCK period, so every toggle is still
+       answered, and MBIST_STATUS shows each snapshot two TCK cycles sooner. The interface
+       specification asks a driver to poll and bounds no staleness that this would break.
+   * - ``tap_controller.sv`` 186 and 189: the two-edge settle after a reset shortened, or
+       cleared at Capture-IR instead of Test-Logic-Reset
+     - The first status request after a reset does not read the acknowledge, and a start can't
+       be wanted before an Update-DR several edges later, so both synchronizers hold fresh
+       samples before either is read.
+   * - ``request_intake.sv`` 294: the intake reads empty while a line write's last beat is in
+       the west register
+     - By then the write holds a slot, so a start still ends as busy. Only the cycle in which
+       busy is reported and ready returns moves by one, which the specification does not fix.
+
+Coverage is collected from RTL freeze on.
 
 Protocol model check
 ====================
@@ -246,6 +334,6 @@ The models leave error responses, resets, starvation and the full sizes to the t
 What is not yet run
 ===================
 
-BIST through the TAP and the scan shift run on the placed netlist, not yet on the final routed
-netlist, which does not exist until routing is in place. The rider reservation at four requests
-in flight was checked by a single model run that ``make model`` does not repeat.
+The rider reservation at four requests in flight was checked by a single model run that
+``make model`` does not repeat. The TAP handshakes are checked in zero-delay simulation only;
+their synchronizers' behaviour under metastability is argued, not simulated.

@@ -33,3 +33,6 @@ macros, grid, routing, DRC (the deck on 39 of the die's 192 windows, as it sampl
 is written by ``make picture`` from the placed DEF. The :doc:`eco` row is a trial of the ECO stage on
 that layout with a hold margin of 15 ps. The sign-off command's slack and electrical checks passed
 on it, at +94.2 ps setup and +5.6 ps hold.
+
+The rounds of the testbench against the sign-off command's mutants are recorded in
+:doc:`mutants`.
