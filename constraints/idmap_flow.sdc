@@ -21,4 +21,15 @@ set_input_delay {*}$core -min 0 $test_controls
 set_input_delay {*}$core -max 625 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-source [file join [file dirname [info script]] idmap_crossings.sdc]
+# Clock crossings
+# Each crossing is bounded as in the functional modes. The core and fabric clocks keep their
+# hold check here, unlike in those modes: the tester shifts both from one source, shift mode
+# times their crossings for hold, and hold repair then covers them with the flow's margin.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+# No hold between unrelated clocks
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+# No hold between unrelated clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
