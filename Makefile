@@ -120,8 +120,9 @@ SIGNOFF_STEPS := equivalence check check-reset-x check-bist check-scan check-mon
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
+# SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run: views $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(STAMPS) $(BUILD)/signoff $(BUILD)/equivalence $(BUILD)/sim
