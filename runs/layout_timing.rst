@@ -1,7 +1,7 @@
-Sign-off timing of the first routed layout
-==========================================
+Sign-off timing of the routed layout
+====================================
 
-These runs decided three changes to the flow. Each took the complete RTL through placement, the
+These runs decided four changes to the flow. Each took the complete RTL through placement, the
 clock tree and routing (with the trimmed register file abstract of :doc:`macro_abstract`) and
 ran the sign-off command's slack, clocks and electrical checks on the final DEF, in all four modes
 at SS, TT and FF on extracted wires.
@@ -57,6 +57,32 @@ Clocks items passed                  --             --             44 of 44
 
 On the third layout sign-off read a worst setup slack of +57.2 ps and a worst hold slack of
 +13.2 ps over all modes and corners, against +53.5 ps and +12.9 ps from the flow's own extraction.
+
+Crossing hold in the flow
+-------------------------
+
+With the power grid and the committed flow, sign-off's worst hold had fallen to +5.6 ps (shift,
+FF), on ``u_control_regs.limit_request`` into the first stage of its synchronizer: a crossing
+from the fabric tree to the core tree, about 46 ps of data path against 26 ps of skew. Shift mode
+times it because the tester drives both clocks from one source, but the flow's constraints
+carried the functional modes' ``set_false_path -hold`` between the two clocks, so hold repair
+never saw it, and the ECO trial with a 15 ps hold margin left it unchanged (:doc:`eco`).
+
+The flow's constraints now keep the hold check between the core and fabric clocks (the bounds on
+each crossing stay as in the functional modes, and TCK keeps no hold check). Hold repair after the
+tree then put in 17 buffers, and the flow read +15.0 ps after the tree and +11.7 ps after routing.
+Placement was unchanged (the placed picture is the same file). The sign-off command's slack and
+electrical checks on that layout (commit a940f10):
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 329 s
+   PASS  slack        84 of 84 items passed, 330 s
+
+The worst hold is now +12.0 ps at FF, on input ports (``scan_in[15]`` into the W queue in shift
+mode, and ``l2_req_wstrb[11]``); the crossings have left the list of worst paths. Setup gave up
+13.8 ps (+95.8 to +82.0 ps, capture at SS). The whole sign-off of the same layout, the third run
+of :doc:`signoff_whole`, gives the figures of every mode.
 
 Not checked here
 ----------------

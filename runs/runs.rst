@@ -4,7 +4,7 @@ Runs
 Each row is a run of the layout flow that decided something. Setup slack is at SS 0.63 V 100 C and
 hold at SS and FF, with 5% OCV and the specification's uncertainty, on estimated wires up to the
 clock tree and on extracted wires once routed. The flow's own figures are given, except for hold in
-the two :doc:`layout_timing` rows, setup in its third row and both in the last row, which are the
+the :doc:`layout_timing` rows, setup in its third row and both in the last rows, which are the
 sign-off command's worst over all modes. Area is the standard-cell area, taps included, without the
 macros (2,996 um\ :sup:`2`).
 
@@ -22,9 +22,11 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`eco`, hold 15 ps       ECO on routed     +94.0     0    +15.1  --        0        6,847
 :doc:`signoff_whole`, 1st    whole sign-off    +95.8     0    +12.1  --        --       --
 :doc:`signoff_whole`, 2nd    whole sign-off    +95.8     0    +5.6   --        0        6,769
+:doc:`layout_timing`, 4th    routed            +82.0     0    +12.0  --        0        --
+:doc:`signoff_whole`, 3rd    whole sign-off    +82.0     0    +12.0  --        0        6,770
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
-The two :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
+The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
 command, and their markers count both the router's and DRC's. The row "Flow as committed, sign-off" is the
 same layout read by the slack, clocks and electrical checks alone (clock latency 368 ps, skew 39 ps,
 port skew 11 ps, clock slew 32 ps). On the :doc:`power_grid` row, with the same mesh, the sign-off command passed placement,

@@ -1,5 +1,5 @@
-Whole sign-off runs of the first routed design
-==============================================
+Whole sign-off runs of the routed design
+=======================================
 
 Each run took a fresh clone of the repository, built it with ``make`` from synthesis to the
 routed GDS, ran the project's own checks, and then the whole sign-off command in all four modes
@@ -76,6 +76,59 @@ func        +108.5     +12.1
 capture     +95.8      +12.1
 mbist       +108.5     +12.1
 shift       +4320.1    +5.6
+==========  =========  =========
+
+Third run
+---------
+
+Commit c806092, a fresh clone built by ``make signoff SIGNOFF_ARGS=--record`` from synthesis to
+GDS, after the flow's constraints gained the hold check between the core and fabric clocks
+(:doc:`layout_timing`, Crossing hold in the flow) and the bench its twelfth run, ``tck``. All own
+checks passed first (equivalence, floorplan and scan, the four-state reset run, BIST through the
+TAP and the scan shift on the routed netlist, and the register-file monitors). The whole run took
+40 minutes.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  bench        17 of 17 items passed, 790 s
+   PASS  slack        84 of 84 items passed, 950 s
+   PASS  gatesim      24 of 24 items passed, 1171 s
+   PASS  drc          3 of 3 items passed, 1192 s
+   PASS  ir           2 of 2 items passed, 1196 s
+   OPEN  mutants      1 of 2 items passed, 1369 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   PASS  clocks       44 of 44 items passed, 2181 s
+   PASS  faults       7 of 7 items passed, 69 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN idmap (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The lock check had nothing to compare in a clone outside the project's own folder; it passes in
+the project's folder (``--only lock,design,bench,coverage,mutants`` at d119652). The sign-off command
+rewrote ``runs/signoff.csv`` in this run, and it is committed as written.
+
+===============================  ==================  ==================
+Figure                           Second run          Third run
+===============================  ==================  ==================
+Setup slack, worst (ps)          +95.8 (capture, SS) +82.0 (capture, SS)
+Hold slack, worst (ps)           +5.6 (shift, FF)    +12.0 (every mode, FF)
+Clock latency, skew (ps)         368, 39             352, 37
+Power, sustained workload (mW)   23.7                23.7
+IR drop, worst rail              1.56%               1.61% (VSS)
+Router markers, DRC markers      0, 0                0, 0
+Cells in the final layout        45,015              45,123 (39,341 logic)
+Utilization of the core          57.1%               57.1%
+===============================  ==================  ==================
+
+Worst paths of the third run by mode at SS (setup) and FF (hold), in ps:
+
+==========  =========  =========
+Mode        Setup      Hold
+==========  =========  =========
+func        +83.2      +12.0
+capture     +82.0      +12.0
+mbist       +83.2      +12.0
+shift       +4354.0    +12.0
 ==========  =========  =========
 
 Register-file power

@@ -12,34 +12,48 @@ BIST of all eleven macros. The block is built flat in ASAP7 for 800 MHz, with fu
 
 ## Targets and results
 
-The figures come from the second whole sign-off run, on a fresh clone of commit ed73030 built by
-make from synthesis to GDS ([runs/signoff_whole.rst](runs/signoff_whole.rst)). The RTL is frozen
-at b8f8a85 and has not changed since. The design is **not signed off**: the sign-off command ends
-with SIGNOFF OPEN, because the mutant score is below its bar.
+The figures come from the third whole sign-off run, on a fresh clone of commit c806092 built by
+`make signoff` from synthesis to GDS ([runs/signoff_whole.rst](runs/signoff_whole.rst)). The RTL
+is frozen at b8f8a85 and has not changed since. The design is **not signed off**: the sign-off
+command ends with SIGNOFF OPEN, because the mutant score is below its bar (22 of 30 against 26,
+after three rounds of tests; the eight survivors and why no test at the ports sees them are in
+[doc/verification.rst](doc/verification.rst)).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 800 MHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +95.8 ps worst slack over all modes |
-| Hold, SS and FF | 8 ps uncertainty | +5.6 ps worst slack (shift mode, FF) |
+| Core clock, setup | 800 MHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +82.0 ps worst slack over all modes (capture, SS) |
+| Hold, SS and FF | 8 ps uncertainty | +12.0 ps worst slack (FF, every mode) |
 | Other clocks | fabric 200 MHz, TCK 50 MHz, scan shift 100 MHz | met, 84 of 84 slack items in func, shift, capture and mbist |
-| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 11 ps |
+| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 12 ps |
 | Vt mix | SLVT at most 25% of instances | 0.2% of the final netlist's instances |
 | Outline | 1.3 wide by 1 tall, 54% utilization | 154.602 x 119.070 um (1.298), 54.0% at the floorplan, 57.1% in the final layout |
 | Layers | signals on M1 to M7, supply on M8 and M9 | routing check passed, 0 router markers |
-| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.56%, an estimate |
+| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.61% (VSS), an estimate |
 | Throughput, sustained run | 0.99 beats per cycle each way | 1.000 read, 1.000 write |
 | Request to AR/AW | at most 4 cycles | 4 |
 | Last R beat to first return beat | at most 6 cycles | 5 |
-| Size | about 48,000 cells, an estimate | 39,411 synthesized at `SLOTS` = 128, the largest allowed; 45,015 placed |
+| Size | about 48,000 cells, an estimate | 39,411 synthesized at `SLOTS` = 128, the largest allowed; 45,123 in the final layout |
 | Scan | 16 chains within 2 flops, lockups where a chain changes clock | 574 to 575 flops, 6 lockup latches; every chain shifts in simulation of the final netlist |
-| Memory BIST | all 11 macros at speed through the TAP | passes on the final netlist |
+| Memory BIST | all 11 macros at speed through the TAP | passes on the final netlist; March C- order checked at each macro's pins in the own monitor check |
 | DRC and LVS | no marker beyond a stock block's | 0 DRC markers, LVS 7 of 7 |
 | Power, sustained run | (no limit) | 23.7 mW, an estimate |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 22 of 30 (open), 20 of 20 |
 
 Power and IR drop rest on the register files' abstract and typical-only views, so they are
-estimates. What is open stands in [signoff/pending](signoff/pending).
+estimates. What is open stands in [signoff/pending](signoff/pending). Known weaknesses:
+
+- The mutant bar (above) is missed; two of the survivors show only at the register files' pins,
+  which the sign-off bench may not watch, and the own monitor check (`make check-monitors`)
+  catches both.
+- No test of the sign-off bench sees a macro fail BIST (the wrappers' fail flags are the only
+  uncovered lines); the own BIST check does, on a planted stuck bit.
+- The ECO stage has no sign-off configuration of its own with a frozen-cell table, and no DRC or
+  LVS of an ECO's GDS, since no ECO was needed.
+- Synthesis puts a tie cell on each constant macro pin (649 tie cells).
+- The protocol models run at reduced sizes (three and two requests in flight) and leave out error
+  responses, resets and four-beat lines.
+- The BIST hold before a run has no time-out; it relies on the intake emptying.
 
 ## Using it
 
