@@ -6,8 +6,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells and macros, leaving the supply straps out
-set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+# Show cells and macros, leaving the supply straps out. With PICTURE_ROUTES set, show the
+# signal wires on M2 to M7 as well, still without the M8 and M9 mesh.
+if {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)} {
+  set hidden {M1 M8 M9 V7 V8}
+} else {
+  set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+}
 set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
