@@ -8,6 +8,7 @@ PLACE_DB := $(FLOW_DIR)/3_place.odb
 CTS_DB := $(FLOW_DIR)/4_cts.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LAYOUT_PICTURE := runs/idmap_placed.png
+ROUTED_PICTURE := runs/idmap_routed.png
 
 # Progress lines that the flow prints, shown after each stage
 FLOW_PROGRESS := ^(Outline|Macros|Pins|Scan|Clocks|Utilization|Flavours|Saved|worst slack|tns|.*setup skew|.*Number of violations =)
@@ -109,4 +110,10 @@ picture: $(PLACED_DEF)
 	  openroad -no_splash -threads 1 -exit flow/picture.tcl
 	/usr/bin/python3 flow/picture_palette.py $(FLOW_DIR)/3_place.png $(LAYOUT_PICTURE)
 
-.PHONY: cts route eco handoff ir check-floorplan picture
+# The routed layout, with the signal wires on M2 to M7
+picture-routed: $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FLOW_DIR)/6_final.png PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads 1 -exit flow/picture.tcl
+	/usr/bin/python3 flow/picture_palette.py $(FLOW_DIR)/6_final.png $(ROUTED_PICTURE)
+
+.PHONY: cts route eco handoff ir check-floorplan picture picture-routed
