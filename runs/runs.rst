@@ -32,7 +32,9 @@ same layout read by the slack, clocks and electrical checks alone (clock latency
 port skew 11 ps, clock slew 32 ps). On the :doc:`power_grid` row, with the same mesh, the sign-off command passed placement,
 macros, grid, routing, DRC (the deck on 39 of the die's 192 windows, as it samples them), LVS, power
 (23.7 mW on the sustained workload) and IR drop (1.36%). The placed picture (``idmap_placed.png``)
-is written by ``make picture`` from the placed DEF. The :doc:`eco` row is a trial of the ECO stage on
+is written by ``make picture`` from the placed DEF, and the routed picture (``idmap_routed.png``,
+signal wires on M2 to M7 without the M8 and M9 mesh) by ``make picture-routed`` from the final
+DEF of the third :doc:`signoff_whole` run's layout (commit a940f10 and later). The :doc:`eco` row is a trial of the ECO stage on
 that layout with a hold margin of 15 ps. The sign-off command's slack and electrical checks passed
 on it, at +94.2 ps setup and +5.6 ps hold.
 

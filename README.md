@@ -10,6 +10,9 @@ BIST of all eleven macros. The block is built flat in ASAP7 for 800 MHz, with fu
 
 ![The placed block: reorder buffer along the north edge, slot store and write staging along the south edge](runs/idmap_placed.png)
 
+The routed layout, signal wires on M2 to M7 ([runs/idmap_routed.png](runs/idmap_routed.png)), is
+committed beside it.
+
 ## Targets and results
 
 The figures come from the third whole sign-off run, on a fresh clone of commit c806092 built by
