@@ -74,7 +74,7 @@ $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIB
 	@mkdir -p $(@D)
 	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@
 
-.PHONY: synth views floorplan place equivalence bench early early-synth check model ci signoff signoff-run clean
+.PHONY: synth views floorplan place equivalence bench early early-synth check model ci signoff signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -119,6 +119,12 @@ ci:
 SIGNOFF_STEPS := equivalence check check-reset-x check-bist check-scan check-monitors signoff-run
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
+
+# An ECO round's layout, held by the ECO configuration to the routed layout it started from.
+# The ECO's margins come from make's command line (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
+ECO_CHECKS := frozen,placement,macros,grid,routing,drc,lvs,parasitics,corners,slack,electrical,equiv
+eco-signoff: eco views $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out $(BUILD)/signoff/eco
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run: views $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)

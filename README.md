@@ -51,8 +51,8 @@ estimates. What is open stands in [signoff/pending](signoff/pending). Known weak
   catches both.
 - No test of the sign-off bench sees a macro fail BIST (the wrappers' fail flags are the only
   uncovered lines); the own BIST check does, on a planted stuck bit.
-- The ECO stage has no sign-off configuration of its own with a frozen-cell table, and no DRC or
-  LVS of an ECO's GDS, since no ECO was needed.
+- An ECO round's sign-off (`make eco-signoff`) leaves out the bench, gate-level simulation, power,
+  IR drop and clock checks; no ECO was needed, so the hand-off is the routed layout itself.
 - Synthesis puts a tie cell on each constant macro pin (649 tie cells).
 - The protocol models run at reduced sizes (three and two requests in flight) and leave out error
   responses, resets and four-beat lines.
@@ -67,10 +67,11 @@ The test command, which CI runs, is
 It runs the testbench, coverage and mutants on the RTL, the flow through placement with scan
 stitched, the equivalence proof of the placed netlist against the RTL, the early sign-off of the
 placed design and the floorplan and scan check. `make signoff` rebuilds the layout from a clean
-checkout to GDS and runs the own checks and the whole sign-off. `make handoff` collects the
-hand-off views (GDS, abstract, timing models at three corners, netlist, parasitics, constraints and
-scan chains) in build/handoff. `make eco` runs the ECO stage on the routed database, and
-`make model` runs the protocol models.
+checkout to GDS and runs the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` rewrites
+runs/signoff.csv). `make handoff` collects the hand-off views (GDS, abstract, timing models at three
+corners, netlist, parasitics, constraints and scan chains) in build/handoff. `make eco` runs the ECO
+stage on the routed database, `make eco-signoff` judges its result against the routed layout it
+started from ([runs/eco.rst](runs/eco.rst)), and `make model` runs the protocol models.
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that
 [tools/README.rst](tools/README.rst) names for synthesis, placement and routing, four-state
@@ -98,6 +99,6 @@ need Debian's `rumur`.
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, stream-out and ECO scripts |
 | tools/ | everything that names the four tools |
 | scripts/ | the project's own checks and their testbenches |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configurations (routed layout, ECO round, and the settings they share), the locked limits and the open items |
 | tests/ | planted faults that show each own check failing |
 | runs/ | the runs table, run records and the layout picture |
