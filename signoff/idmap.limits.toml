@@ -97,3 +97,9 @@ max = 4
 [[goal]]
 figure = "bench_return_latency_cycles"
 max = 6
+
+# Outline frozen at RTL freeze: 1.3 wide by 1 tall at 54% utilization of the core by cells, taps
+# and macros, die 154.602 x 119.070 um
+[[goal]]
+figure = "die_area_um2"
+max = 18409
