@@ -224,7 +224,11 @@ Clocks and resets
 The three clocks are asynchronous to each other. Registers that the core logic uses cross
 from the fabric by a request and acknowledge handshake, with their data held in flip-flops
 without reset that change only while request and acknowledge are both low. The BIST start
-and the BIST results cross between TCK and the core the same way. Each synchronizer and
+and the BIST results cross between TCK and the core the same way. The TAP's Test-Logic-Reset
+flag crosses to the core as a level that the TAP keeps until the core acknowledges it, and a
+BIST start is launched only after the core has seen the flag fall. A Test-Logic-Reset of one
+TCK cycle therefore aborts a run even while the core clock is slow or stopped, and the abort
+takes effect when the core clock runs again. Each synchronizer and
 clock gate is a wrapper module. No port uses a divided clock, and each port is timed to the
 clock it belongs to.
 

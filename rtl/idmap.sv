@@ -126,6 +126,7 @@ module idmap #(
 
   // TAP to BIST
   logic         tap_logic_reset;
+  logic         tap_reset_acknowledge;
   logic         mbist_start_request;
   logic         mbist_start_acknowledge;
   logic         mbist_status_request;
@@ -583,6 +584,7 @@ module idmap #(
     .tap_tdi                  (tap_tdi),
     .tap_tdo                  (tap_tdo),
     .tap_logic_reset          (tap_logic_reset),
+    .tap_reset_acknowledge    (tap_reset_acknowledge),
     .mbist_start_request      (mbist_start_request),
     .mbist_start_acknowledge  (mbist_start_acknowledge),
     .mbist_status_request     (mbist_status_request),
@@ -596,6 +598,7 @@ module idmap #(
     .rst_n                    (core_rst_n),
     .scan_mode                (scan_mode),
     .tap_logic_reset          (tap_logic_reset),
+    .tap_reset_acknowledge    (tap_reset_acknowledge),
     .mbist_start_request      (mbist_start_request),
     .mbist_start_acknowledge  (mbist_start_acknowledge),
     .mbist_status_request     (mbist_status_request),

@@ -6,6 +6,7 @@ module mbist (
 
   // TAP side, crossed here
   input  logic        tap_logic_reset,
+  output logic        tap_reset_acknowledge,
   input  logic        mbist_start_request,
   output logic        mbist_start_acknowledge,
   input  logic        mbist_status_request,
@@ -100,6 +101,10 @@ module mbist (
   // never breaks a handshake that the TAP has in flight.
   always_ff @(posedge clk) begin
     mbist_start_acknowledge <= start_request_core;
+  end
+
+  always_ff @(posedge clk) begin
+    tap_reset_acknowledge <= tap_reset_core;
   end
 
   assign start_event = start_request_core && !mbist_start_acknowledge;

@@ -8,6 +8,7 @@ module tap_controller (
 
   // Memory BIST in the core domain
   output logic        tap_logic_reset,
+  input  logic        tap_reset_acknowledge,
   output logic        mbist_start_request,
   input  logic        mbist_start_acknowledge,
   output logic        mbist_status_request,
@@ -52,6 +53,7 @@ module tap_controller (
   logic        data_out;
   logic [1:0]  settle;
   logic        settled;
+  logic        reset_acknowledge_tck;
   logic        start_wanted;
   logic        start_acknowledge_tck;
   logic        start_launch;
@@ -91,12 +93,22 @@ module tap_controller (
     end
   end
 
-  // Flag Test-Logic-Reset from a flop of its own, since it crosses to the core
+  // Flag Test-Logic-Reset from a flop of its own, since it crosses to the core. Keep the
+  // flag until the core acknowledges it, because a slow or stopped core clock can miss a
+  // Test-Logic-Reset of one TCK cycle.
+  bit_synchronizer u_reset_acknowledge_sync (
+    .clk      (tap_tck),
+    .async_in (tap_reset_acknowledge),
+    .sync_out (reset_acknowledge_tck)
+  );
+
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       tap_logic_reset <= 1'b1;
-    end else begin
-      tap_logic_reset <= state_next == TEST_LOGIC_RESET;
+    end else if (state_next == TEST_LOGIC_RESET) begin
+      tap_logic_reset <= 1'b1;
+    end else if (settled && reset_acknowledge_tck) begin
+      tap_logic_reset <= 1'b0;
     end
   end
 
@@ -202,7 +214,9 @@ module tap_controller (
     .sync_out (start_acknowledge_tck)
   );
 
-  assign start_launch = start_wanted && !mbist_start_request && !start_acknowledge_tck && settled;
+  // Launch only once the core has seen the reset flag fall, so the start can't meet an abort
+  assign start_launch = start_wanted && !mbist_start_request && !start_acknowledge_tck && settled
+                        && !tap_logic_reset && !reset_acknowledge_tck;
 
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
