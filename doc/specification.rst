@@ -521,8 +521,9 @@ delay is set against the falling edge. Set against the rising edge, the same hal
 would leave no time at all. Crossings between the clocks are bounded by a maximum delay
 without clock latency and have no hold check. No exception inside one clock is used.
 
-Placed timing is a milestone at a worst slack of -62 ps (5% of the period) at SS. SLVT cells
-are at most 25% of instances.
+After placement, with scan flip-flops, clock gates, OCV and uncertainty in, the worst slack at
+SS must be no worse than -62 ps (5% of the period), so that the clock tree and repair can
+close the rest. SLVT cells are at most 25% of instances.
 
 Power and IR drop
 =================

@@ -53,6 +53,11 @@ estimates. What is open stands in [signoff/pending](signoff/pending). Known weak
   uncovered lines); the own BIST check does, on a planted stuck bit.
 - An ECO round's sign-off (`make eco-signoff`) leaves out the bench, gate-level simulation, power,
   IR drop and clock checks; no ECO was needed, so the hand-off is the routed layout itself.
+- The layout uses a build-time copy of the 128x64 register file's abstract with its M4 supply
+  bars trimmed to the span of its obstruction, since the kit's abstract puts them 24 nm from the
+  signal pins and gave 1,482 router markers ([runs/macro_abstract.rst](runs/macro_abstract.rst)).
+  Size, signal pins and obstructions are unchanged. A chip team must confirm with the macro's
+  owner that the real macro keeps that clearance.
 - Synthesis puts a tie cell on each constant macro pin (649 tie cells).
 - The protocol models run at reduced sizes (three and two requests in flight) and leave out error
   responses, resets and four-beat lines.
