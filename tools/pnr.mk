@@ -92,11 +92,60 @@ handoff: $(HANDOFF_LIBS) $(FINAL_GDS) $(SCAN_CHAINS)
 	cp $(SCAN_CHAINS) constraints/*.sdc $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
-# Estimate the static drop of both rails on the clock tree stage, outside CI
-ir: $(CTS_DB) $(MACRO_POWER_LIBS)
-	IR_STAGE=4_cts MACRO_POWER_LIBS="$(MACRO_POWER_LIBS)" \
-	  laypnr -threads $(FLOW_THREADS) -exit flow/ir.tcl > $(FLOW_DIR)/ir.log 2>&1
-	@grep -E '^(Total  |Net |Worstcase IR|Percentage)' $(FLOW_DIR)/ir.log
+# Estimate the static drop of both rails on the final layout, outside CI, with the activity of the
+# workload run on the final netlist, at the workload and at 1.25 times it. The rails are fed at the
+# same M9 points under the bumps as in the sign-off's IR check.
+IR_DIR := $(BUILD)/ir
+IR_THREADS := 4
+
+$(IR_DIR)/bump_sources.toml: $(FINAL_DEF) scripts/bump_sources.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/bump_sources.tcl $(FINAL_DEF) > $@.new 2> $(IR_DIR)/bumps.log || { cat $(IR_DIR)/bumps.log; exit 1; }
+	mv $@.new $@
+
+$(IR_DIR)/ir.log: $(FINAL_DB) $(MACRO_POWER_LIBS) $(IR_DIR)/workload.vcd $(IR_DIR)/bump_sources.toml flow/ir.tcl
+	@echo "laypnr: ir"
+	@window=$$(awk '/^FIGURE steady_start_ns/ {start = $$3} /^FIGURE steady_end_ns/ {end = $$3} \
+	  END {if (start != "" && end != "") printf "%d %d", start * 1000, end * 1000}' $(IR_DIR)/workload.log); \
+	test -n "$$window" || { echo "laypnr: ir has no steady window in $(IR_DIR)/workload.log"; exit 1; }; \
+	IR_DIR=$(IR_DIR) IR_DB=$(FINAL_DB) IR_SPEF=$(FLOW_DIR)/6_final.spef IR_VCD=$(IR_DIR)/workload.vcd \
+	  IR_VCD_SCOPE=idmap_tb/dut IR_WINDOW_PS="$$window" IR_SOURCES=$(IR_DIR)/bump_sources.toml \
+	  MACRO_POWER_LIBS="$(MACRO_POWER_LIBS)" laypnr -threads $(IR_THREADS) -exit flow/ir.tcl > $@.new 2>&1 \
+	  || { tail -20 $@.new; echo "laypnr: ir failed, see $@.new"; exit 1; }
+	mv $@.new $@
+
+ir: $(IR_DIR)/ir.log
+	@grep -E '^(Total  |IR scale|Worstcase IR|Percentage)' $(IR_DIR)/ir.log
+
+# Chain, test-register and IR descriptions for the hand-off, each also committed in handoff/. The
+# test-register description must equal the committed one, which the BIST check reads.
+SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)/report.json
+
+$(HANDOFF_DIR)/idmap_scan_chains.txt: $(SCAN_CHAINS) $(FINAL_DEF) scripts/chain_description.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/chain_description.tcl $(SCAN_CHAINS) $(FLOW_DIR)/6_final.v $@
+	@cmp -s $@ handoff/$(@F) || echo "handoff-test: $@ differs from the committed handoff/$(@F)"
+
+$(HANDOFF_DIR)/idmap_test_registers.toml: $(RTL_FILES) scripts/test_registers.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/test_registers.tcl rtl $@
+	@cmp -s $@ handoff/$(@F) || { echo "handoff-test: FAIL $@ differs from the committed handoff/$(@F)"; exit 1; }
+
+$(HANDOFF_DIR)/idmap_ir.txt: $(IR_DIR)/ir.log $(IR_DIR)/bump_sources.toml $(wildcard $(SIGNOFF_REPORT)) scripts/ir_figures.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/ir_figures.tcl $(IR_DIR)/ir.log $(IR_DIR)/bumps.log $(IR_DIR)/workload.log $(SIGNOFF_REPORT) $@
+	@cmp -s $@ handoff/$(@F) || echo "handoff-ir: $@ differs from the committed handoff/$(@F)"
+
+handoff-chains: $(HANDOFF_DIR)/idmap_scan_chains.txt
+
+handoff-registers: $(HANDOFF_DIR)/idmap_test_registers.toml
+
+handoff-test: handoff-chains handoff-registers
+
+handoff-ir: $(HANDOFF_DIR)/idmap_ir.txt
+
+HANDOFF_DESCRIPTIONS := handoff-test handoff-ir
+handoff: $(HANDOFF_DESCRIPTIONS)
 
 # Hold the placed design to the floorplan and scan targets. The layout that make place left is
 # checked as it stands, and none is built here, so that a planted fault is not built over.
@@ -117,3 +166,4 @@ picture-routed: $(FINAL_DEF)
 	/usr/bin/python3 flow/picture_palette.py $(FLOW_DIR)/6_final.png $(ROUTED_PICTURE)
 
 .PHONY: cts route eco handoff ir check-floorplan picture picture-routed
+.PHONY: handoff-chains handoff-registers handoff-test handoff-ir

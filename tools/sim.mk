@@ -40,20 +40,22 @@ $(SIM_DIR)/reset_x/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,reset-x-f
 .PHONY: check-reset-x
 check-reset-x: $(SIM_DIR)/reset_x/rtl.log $(SIM_DIR)/reset_x/final.log
 
-# Memory BIST started and read through the TAP, on the RTL and on both netlists
-bist_run = poppy sim --top bist_tap_tb --seed 1 -nospecify scripts/bist_tap_tb.sv $(1) 2>&1 | tee $(2)
+# Memory BIST started and read through the TAP, on the RTL and on both netlists, with the IR and
+# DR scans and the status fields taken from the hand-off's test-register description
+TEST_REGISTERS := handoff/idmap_test_registers.toml
+bist_run = poppy sim --top bist_tap_tb --seed 1 -nospecify scripts/bist_tap_tb.sv $(1) +registers=$(TEST_REGISTERS) 2>&1 | tee $(2)
 
-$(SIM_DIR)/bist/rtl.log: $(call stamp,bist-rtl,scripts/bist_tap_tb.sv $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/bist/rtl.log: $(call stamp,bist-rtl,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION))
 	@mkdir -p $(@D)
 	$(call bist_run,$(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS),$@.new)
 	mv $@.new $@
 
-$(SIM_DIR)/bist/synth.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-synth,scripts/bist_tap_tb.sv $(SYNTH_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/bist/synth.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-synth,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(SYNTH_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
 	@mkdir -p $(@D)
 	$(call bist_run,$(SYNTH_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v,$@.new)
 	mv $@.new $@
 
-$(SIM_DIR)/bist/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-final,scripts/bist_tap_tb.sv $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/bist/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-final,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
 	@mkdir -p $(@D)
 	$(call bist_run,$(FINAL_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v,$@.new)
 	mv $@.new $@
@@ -100,3 +102,19 @@ $(SIM_DIR)/monitors/rtl.log: $(call stamp,monitors-rtl,$(MONITOR_BENCH) $(RTL_FI
 
 .PHONY: check-monitors
 check-monitors: $(SIM_DIR)/monitors/rtl.log
+
+# The sustained workload on the routed netlist, dumped for the IR estimate
+WORKLOAD_BENCH := model/idmap_ref.sv tb/idmap_bench_pkg.sv tb/axi_slave.sv tb/l2_driver.sv tb/ahb_master.sv \
+  tb/tap_driver.sv tb/idmap_tb.sv
+WORKLOAD_THREADS := 4
+
+$(IR_DIR)/workload.vcd $(IR_DIR)/workload.log &: $(SIM_DIR)/cells/flavours.v \
+    $(call stamp,workload-final,$(WORKLOAD_BENCH) $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
+	@mkdir -p $(IR_DIR)
+	@echo "poppy: workload on the final netlist"
+	@poppy sim --top idmap_tb --timescale 1ns/1ps --seed 1 --threads $(WORKLOAD_THREADS) -Itb -nospecify \
+	  $(FINAL_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v $(WORKLOAD_BENCH) +test=workload \
+	  +period_ns=1.25 -vcd $(IR_DIR)/workload.vcd > $(IR_DIR)/workload.log 2>&1 \
+	  || { tail -20 $(IR_DIR)/workload.log; echo "poppy: workload failed, see $(IR_DIR)/workload.log"; exit 1; }
+	@grep -E '^(FIGURE|BENCH)' $(IR_DIR)/workload.log
+	@grep -q '^BENCH PASS' $(IR_DIR)/workload.log
