@@ -1,6 +1,6 @@
 # Static IR drop estimate
 
-set results $::env(FLOW_DIR)
+set results $::env(IR_DIR)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -10,7 +10,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach library [concat $::env(TYPICAL_LIBS) $::env(MACRO_POWER_LIBS)] {
   read_liberty $library
 }
-read_db $results/$::env(IR_STAGE).odb
+read_db $::env(IR_DB)
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -18,26 +18,53 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
+  read_spef $::env(IR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
-# Switch every input a fifth of the cycles, short of the workload's own activity
-set_power_activity -input -activity 0.2
+# Take the activity of the workload's steady window where a dump is given. Without one, every
+# input switches a fifth of the cycles, which is short of the workload's own activity.
+if {[info exists ::env(IR_VCD)] && $::env(IR_VCD) ne ""} {
+  lassign $::env(IR_WINDOW_PS) begin end
+  read_vcd -scope $::env(IR_VCD_SCOPE) -nets -begin_time $begin -end_time $end $::env(IR_VCD)
+} else {
+  set_power_activity -input -activity 0.2
+}
 report_power
 
-# Feed each rail at its bumps: a 50 um grid from (25, 25) um, VDD where i + j is even
+# Read the feed points: the M9 straps of each rail under its bumps' pads
+set channel [open $::env(IR_SOURCES)]
+set text [read $channel]
+close $channel
+set volts 0.7
+foreach net {VDD VSS} {
+  if {![regexp "sources\\.$net = \\\[(\[^\n\]*)\\\]" $text -> points]} {
+    error "no feed points for $net in $::env(IR_SOURCES)"
+  }
+  set file [open $results/ir_$net.vsrc w]
+  foreach {match x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points] {
+    puts $file "$x, $y, 2, $volts"
+  }
+  close $file
+}
+
+# Solve both rails at the workload, then with every instance at 1.25 times its power
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-foreach net {VDD VSS} parity {0 1} {
-  set sources $results/ir_$net.vsrc
-  set file [open $sources w]
-  for {set i 0} {25 + 50 * $i < [$die xMax] / $dbu} {incr i} {
-    for {set j 0} {25 + 50 * $j < [$die yMax] / $dbu} {incr j} {
-      if {($i + $j) % 2 == $parity} {
-        puts $file "[expr {25 + 50 * $i}], [expr {25 + 50 * $j}], 16, 0.7"
+set corner [sta::cmd_corner]
+foreach scale {1.00 1.25} {
+  if {$scale != 1.0} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set power [lindex [sta::instance_power [sta::find_instance $name] $corner] 3]
+      if {$power > 0} {
+        set_pdnsim_inst_power -inst $name -power [expr {$scale * $power}]
       }
     }
   }
-  close $file
-  analyze_power_grid -net $net -vsrc $sources
+  foreach net {VDD VSS} {
+    puts "IR scale $scale net $net"
+    analyze_power_grid -net $net -vsrc $results/ir_$net.vsrc
+  }
 }
