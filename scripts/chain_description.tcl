@@ -170,7 +170,7 @@ foreach line [split [read_text $chain_file] "\n"] {
       set expected [list cell [lindex $previous 1] [expr {[lindex $previous 2] ? "Q" : "QN"}]]
     }
     if {[list $kind $name $pin] ne $expected} {
-      fail "chain $chain: $cell/$input_pin is fed by $kind $name $pin, the description says [lrange $expected 1 end]"
+      fail "chain $chain: $cell/$input_pin is fed by [join [list $name {*}$pin] /], the description says [string trimright [join [lrange $expected 1 end] /] /]"
     }
     incr inversions $link_inversions
     set clock [clock_of $cell]
