@@ -77,20 +77,69 @@ eco: $(FINAL_DB) $(FINAL_DEF)
 	@grep -E '^(ECO|Saved)|Number of violations =' $(ECO_DIR)/7_eco.log
 	GDS_DEF=$(ECO_DIR)/7_eco.def GDS_OUT=$(ECO_DIR)/7_eco.gds klayout -zz -r flow/gds.py
 
-# Hand-off views: GDS, abstract, a timing model a corner, netlist, parasitics, constraints and chains
+# Hand-off views: GDS, abstract, timing models, netlist, parasitics, constraints and chains.
+# Each view is written in a session of its own from the final database, at four threads.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_LIBS := $(foreach corner,ss tt ff,$(HANDOFF_DIR)/idmap_$(corner).lib)
-$(HANDOFF_DIR)/idmap_%.lib: $(FINAL_DB) flow/views.tcl
-	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* laypnr -threads $(FLOW_THREADS) -exit flow/views.tcl \
-	  > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
-	@grep '^Views' $(HANDOFF_DIR)/views_$*.log
+VIEW_THREADS := 4
+HANDOFF_MODES := func shift capture mbist
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/idmap_$(mode).sdc)
+HANDOFF_MODELS := $(foreach corner,ss tt ff,$(HANDOFF_DIR)/idmap_func_$(corner).lib) \
+  $(foreach corner,ss ff,$(HANDOFF_DIR)/idmap_shift_$(corner).lib)
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/idmap.lef
+HANDOFF_NETLIST := $(HANDOFF_DIR)/idmap.v
 
-handoff: $(HANDOFF_LIBS) $(FINAL_GDS) $(SCAN_CHAINS)
+# Run one view session and show its progress, or the end of a failed log
+define run_view
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "laypnr: $(2) $(3)"
+	@$(1) HANDOFF_DIR=$(HANDOFF_DIR) laypnr -threads $(VIEW_THREADS) -exit flow/$(2).tcl \
+	  > $(HANDOFF_DIR)/$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(2)_$(3).log; echo "laypnr: $(2) failed, see $(HANDOFF_DIR)/$(2)_$(3).log"; exit 1; }
+	@grep '^Views' $(HANDOFF_DIR)/$(2)_$(3).log
+endef
+
+$(HANDOFF_DIR)/idmap_%.sdc: $(FINAL_DB) $(CONSTRAINTS) flow/views_sdc.tcl
+	$(call run_view,VIEW_MODE=$*,views_sdc,$*)
+
+$(HANDOFF_DIR)/idmap_func_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/idmap_func.sdc flow/views.tcl
+	$(call run_view,VIEW_MODE=func VIEW_CORNER=$*,views,func_$*)
+
+$(HANDOFF_DIR)/idmap_shift_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/idmap_shift.sdc flow/views.tcl
+	$(call run_view,VIEW_MODE=shift VIEW_CORNER=$*,views,shift_$*)
+
+$(HANDOFF_ABSTRACT) $(HANDOFF_NETLIST) &: $(FINAL_DB) flow/abstract.tcl
+	$(call run_view,,abstract,final)
+
+handoff-views: $(HANDOFF_SDCS) $(HANDOFF_MODELS) $(HANDOFF_ABSTRACT) $(HANDOFF_NETLIST)
+
+handoff: handoff-views $(FINAL_GDS) $(SCAN_CHAINS)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/idmap.gds
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/idmap.spef
-	cp $(SCAN_CHAINS) constraints/*.sdc $(HANDOFF_DIR)/
+	cp $(SCAN_CHAINS) $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
+
+# Copy the small text views into the committed folder, after make handoff
+HANDOFF_TEXT := $(HANDOFF_ABSTRACT) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+handoff-refresh: $(HANDOFF_TEXT)
+	@mkdir -p handoff
+	cp $(HANDOFF_TEXT) handoff/
+	@! grep -l -i -E 'gatesyn|laypnr|poppy|eqcheck' $(addprefix handoff/,$(notdir $(HANDOFF_TEXT))) \
+	  || { echo "handoff-refresh: a view names its tool"; exit 1; }
+
+# Own checks of the views as they stand in the hand-off folder; none is built here, so that a
+# planted fault is not built over
+VIEW_CHECK_PATHS := HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR)
+check-sdc:
+	$(VIEW_CHECK_PATHS) /usr/bin/python3 scripts/check_sdc.py
+
+check-models:
+	$(VIEW_CHECK_PATHS) /usr/bin/python3 scripts/check_model_arcs.py
+
+check-abstract:
+	$(VIEW_CHECK_PATHS) /usr/bin/python3 scripts/check_abstract.py
+
+check-handoff:
+	@$(call run_steps,check-sdc check-models check-abstract,check-handoff)
 
 # Estimate the static drop of both rails on the final layout, outside CI, with the activity of the
 # workload run on the final netlist, at the workload and at 1.25 times it. The rails are fed at the
@@ -165,5 +214,6 @@ picture-routed: $(FINAL_DEF)
 	  openroad -no_splash -threads 1 -exit flow/picture.tcl
 	/usr/bin/python3 flow/picture_palette.py $(FLOW_DIR)/6_final.png $(ROUTED_PICTURE)
 
-.PHONY: cts route eco handoff ir check-floorplan picture picture-routed
+.PHONY: cts route eco handoff handoff-views handoff-refresh check-sdc check-models check-abstract check-handoff ir check-floorplan \
+  picture picture-routed
 .PHONY: handoff-chains handoff-registers handoff-test handoff-ir
