@@ -6,16 +6,29 @@ module idmap_tb;
 
   // Clocks
   real  clk_period;
+  real  clk_normal_period;
   logic clk;
   logic fab_clk;
   logic tap_tck;
 
+  // The core clock can be stopped at either level or slowed down, as clock gating or a PLL
+  // bypass does while a tester drives the TAP
+  bit   clk_stop;
+  logic clk_stop_level;
+
   initial begin
     clk_period = 1.25;
     void'($value$plusargs("period_ns=%f", clk_period));
+    clk_normal_period = clk_period;
+    clk_stop = 0;
+    clk_stop_level = 0;
     clk = 0;
     #(0.3ns);
-    forever #(clk_period * 0.5ns) clk = ~clk;
+    forever begin
+      #(clk_period * 0.5ns);
+      if (clk_stop && clk == clk_stop_level) wait (!clk_stop);
+      clk = ~clk;
+    end
   end
 
   initial begin
@@ -480,6 +493,13 @@ module idmap_tb;
     $finish;
   endfunction
 
+  // Bound the run in time as well, since a stopped clk never reaches the cycle watchdog
+  initial begin
+    #(3ms);
+    fail("watchdog after 3 ms");
+    finish_run();
+  end
+
   function automatic void note(string text);
     $display("[%0t] %s: %s", $realtime, test_name, text);
   endfunction
@@ -928,6 +948,22 @@ module idmap_tb;
   task automatic clk_edge();
     @(posedge clk);
     #(0.2ns);
+  endtask
+
+  // Stop clk at a level, start it again, or run it at another period
+  task automatic clk_halt(input logic level);
+    clk_stop_level = level;
+    clk_stop = 1;
+    #(clk_period * 1ns);
+  endtask
+
+  task automatic clk_resume();
+    clk_stop = 0;
+  endtask
+
+  task automatic clk_set_period(input real period);
+    clk_period = period;
+    #(period * 1ns);
   endtask
 
   task automatic fab_edge();
@@ -2197,6 +2233,156 @@ module idmap_tb;
     note("status scans with TCK parked while a run ended showed done and pass within three scans");
   endtask
 
+  // Core clock for a case: stopped low or high, or slow at four or sixteen TCK periods
+  task automatic core_clock_set(input int mode);
+    case (mode)
+      0:       clk_halt(1'b0);
+      1:       clk_halt(1'b1);
+      2:       clk_set_period(80.0);
+      default: clk_set_period(320.0);
+    endcase
+  endtask
+
+  // Give a slow clk a dozen of its cycles, then run it at its own period again
+  task automatic core_clock_restore(input int mode);
+    if (mode >= 2) cycles(12);
+    clk_resume();
+    clk_period = clk_normal_period;
+    cycles(4);
+  endtask
+
+  function automatic string core_clock_text(input int mode);
+    case (mode)
+      0:       return "stopped low";
+      1:       return "stopped high";
+      2:       return "at 80 ns";
+      default: return "at 320 ns";
+    endcase
+  endfunction
+
+  // Test-Logic-Reset by a short TRST or by TMS held high, after which the TAP leaves it at once
+  task automatic tap_reset_and_leave(input bit by_trst);
+    if (by_trst) begin
+      #(3ns);
+      tap_trst_n = 0;
+      #(30ns);
+      tap_trst_n = 1;
+    end else begin
+      u_tap.reset_by_tms();
+    end
+    u_tap.to_idle();
+  endtask
+
+  // Cut a status scan in Shift-DR by a TAP reset
+  task automatic cut_status_scan(input bit by_trst, input int shifts);
+    bit unused;
+    bist_select(IR_MBIST_STATUS);
+    u_tap.to_idle();
+    u_tap.step(1, 1'b0, unused);
+    u_tap.step(0, 1'b0, unused);
+    u_tap.step(0, 1'b0, unused);
+    repeat (shifts) u_tap.step(0, 1'($urandom()), unused);
+    tap_reset_and_leave(by_trst);
+  endtask
+
+  // The TAP against a core clock that is stopped or slower than TCK and fab_clk. A start waits
+  // for clk, a TAP reset cancels a start that the core has not taken and aborts a run that it
+  // has, and the next start runs exactly once.
+  task automatic run_core_clock_tap();
+    bit [15:0] status;
+    bit [15:0] last_result;
+    bit ran;
+    int runs_before;
+    bit by_trst;
+
+    // Results of a clean run, which a TAP reset while BIST is idle keeps
+    bist_window = 1;
+    bist_request();
+    bist_wait(ran, 30000);
+    bist_status(last_result);
+    expect_pass(last_result, "before the core clock cases");
+
+    // Start with clk stopped, then run clk
+    for (int level = 0; level < 2; level++) begin
+      runs_before = bist_runs_seen;
+      core_clock_set(level);
+      bist_request();
+      repeat (40) @(posedge tap_tck);
+      core_clock_restore(level);
+      bist_wait(ran, 30000);
+      bist_status(status);
+      expect_pass(status, $sformatf("started with clk %s", core_clock_text(level)));
+      if (bist_runs_seen - runs_before != 1) begin
+        fail($sformatf("%0d runs for a start with clk %s", bist_runs_seen - runs_before, core_clock_text(level)));
+      end
+    end
+    note("starts with clk stopped waited for it and ran once");
+
+    // TAP reset in the start handshake
+    for (int mode = 0; mode < 4; mode++) begin
+      by_trst = mode[0];
+      runs_before = bist_runs_seen;
+      core_clock_set(mode);
+      bist_request();
+      repeat (3) @(posedge tap_tck);
+      tap_reset_and_leave(by_trst);
+      core_clock_restore(mode);
+      cycles(1500);
+      expect_running(0, $sformatf("after a start cut by %s with clk %s", by_trst ? "TRST" : "TMS",
+                                  core_clock_text(mode)));
+      if (bist_runs_seen != runs_before) begin
+        fail($sformatf("a full run followed a start cut by %s with clk %s", by_trst ? "TRST" : "TMS",
+                       core_clock_text(mode)));
+      end
+      bist_status(status);
+      if (status !== last_result && (mode < 2 || status !== 16'h0)) begin
+        fail($sformatf("MBIST_STATUS %h after a start cut by %s with clk %s", status, by_trst ? "TRST" : "TMS",
+                       core_clock_text(mode)));
+      end
+    end
+    note("TAP resets in the start handshake with clk stopped or slow started no run");
+
+    // TAP reset during a run with clk stopped or slow, alone or in a status scan
+    for (int mode = 0; mode < 4; mode++) begin
+      for (int cut = 0; cut < 2; cut++) begin
+        string when;
+        by_trst = 1'((mode + cut) % 2);
+        when = $sformatf("%s%s with clk %s", by_trst ? "TRST" : "TMS reset", cut ? " in a status scan" : "",
+                         core_clock_text(mode));
+        runs_before = bist_runs_seen;
+        bist_request();
+        cycles(200);
+        expect_running(1, {"before ", when});
+        core_clock_set(mode);
+        if (cut) cut_status_scan(by_trst, 3 + mode);
+        else tap_reset_and_leave(by_trst);
+        bist_status(status);
+        if (status !== 16'h0 && status !== 16'h0002) fail($sformatf("MBIST_STATUS %h just after %s", status, when));
+        core_clock_restore(mode);
+        cycles(1500);
+        expect_running(0, {"after ", when});
+        if (bist_runs_seen != runs_before) fail({"the run aborted by ", when, " went on after it"});
+        bist_status(status);
+        if (status !== 16'h0) fail($sformatf("MBIST_STATUS %h after a run aborted by %s", status, when));
+      end
+    end
+    note("TAP resets during runs with clk stopped or slow aborted them");
+
+    // The next start runs once and passes
+    runs_before = bist_runs_seen;
+    march_open();
+    bist_request();
+    bist_wait(ran, 30000);
+    bist_status(status);
+    march_close("after the core clock cases");
+    expect_pass(status, "after the core clock cases");
+    if (bist_runs_seen - runs_before != 1) fail($sformatf("%0d runs for the start after the core clock cases",
+                                                            bist_runs_seen - runs_before));
+    bist_window = 0;
+    check_status(0);
+    check_counters("after the core clock cases");
+  endtask
+
   task automatic expect_running(input bit running, input string when);
     bit [31:0] value;
     bit error;
@@ -2405,7 +2591,10 @@ module idmap_tb;
       "resets":     run_resets();
       "registers":  run_registers();
       "mbist":      run_mbist();
-      "tck":        run_parked_tck();
+      "tck":        begin
+                      run_parked_tck();
+                      run_core_clock_tap();
+                    end
       "collisions": run_collisions();
       "random":     run_random();
       default:      fail({"unknown test ", test_name});
