@@ -475,6 +475,7 @@ module idmap_tb;
     tap_trst_n = 0;
   end
 
+
   // Reporting
   function automatic void fail(string text);
     failures++;
@@ -1807,6 +1808,106 @@ module idmap_tb;
       expect_register(REG_SLOT_LIMIT, slots_reset, "SLOT_LIMIT after a fabric reset in a read");
     end
     check_counters("at the end");
+    run_core_clock_registers();
+  endtask
+
+  // Core-register reads with clk slower than fab_clk or stopped, and a fabric reset in a read
+  task automatic run_core_clock_registers();
+    bit [39:0] pool [];
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit error;
+    bit done;
+    real periods [2];
+    periods = '{80.0, 320.0};
+
+    // Traffic, so that the counters differ
+    random_commands(60, 45, 20, 0, pool);
+    drain(3000, "traffic before the core clock cases");
+    if (model.read_lines == model.write_lines) begin
+      void'(u_l2.read(3'd0, random_line()));
+      drain(300, "one more read");
+    end
+
+    // Every core register with clk slow
+    foreach (periods[i]) begin
+      clk_set_period(periods[i]);
+      check_status(0);
+      check_counters($sformatf("with clk at %0.0f ns", periods[i]));
+    end
+    clk_set_period(clk_normal_period);
+
+    // A read with clk stopped holds wait states until clk runs again
+    for (int level = 0; level < 2; level++) begin
+      done = 0;
+      clk_halt(1'(level));
+      fork
+        begin
+          reg_read(REG_READ_LINES, value, error);
+          done = 1;
+        end
+        begin
+          repeat (60) fab_edge();
+          if (done || ahb_hreadyout !== 1'b0) fail("a core register read ended with clk stopped");
+          clk_resume();
+        end
+      join
+      if (error || value !== model.read_lines) begin
+        fail($sformatf("READ_LINES read across a stopped clk gave %h, error %b", value, error));
+      end
+    end
+
+    // Stop clk at each point of a read, then run it again
+    for (int delay = 0; delay < 12; delay++) begin
+      fork
+        reg_read(REG_WRITE_LINES, value, error);
+        begin
+          #(delay * 1.25ns);
+          clk_halt(1'(delay % 2));
+          repeat (20) fab_edge();
+          clk_resume();
+        end
+      join
+      if (error || value !== model.write_lines) begin
+        fail($sformatf("WRITE_LINES read with clk stopped %0d ns into it gave %h, error %b", delay * 5 / 4, value,
+                       error));
+      end
+    end
+    note("core register reads held wait states while clk stopped and were served when it ran");
+
+    // A fabric reset cuts a read of WRITE_LINES at each point; a read of READ_LINES in the first
+    // cycle after it must return READ_LINES
+    foreach (periods[i]) begin
+      int span;
+      span = int'(periods[i] / 5.0) * 4 + 8;
+      clk_set_period(periods[i]);
+      for (int offset = 0; offset < span; offset += 1) begin
+        cycles(4);
+        fork
+          reg_read(REG_WRITE_LINES, value, error);
+          begin
+            repeat (offset) fab_edge();
+            fab_rst_n = 0;
+            fab_edge();
+            fab_rst_n = 1;
+          end
+        join
+        expected = model.read_lines;
+        reg_read(REG_READ_LINES, value, error);
+        if (error || value !== expected) begin
+          fail($sformatf("READ_LINES read after a fabric reset %0d fab_clk cycles into a WRITE_LINES read, clk at %0.0f ns, gave %h (WRITE_LINES %h), error %b",
+                         offset, periods[i], value, model.write_lines, error));
+        end
+      end
+    end
+    clk_set_period(clk_normal_period);
+    limit_value = 0;
+    note("fabric resets in core register reads with clk slow checked");
+
+    // Every register with clk at its own period again
+    expect_register(REG_SLOT_LIMIT, slots_reset, "SLOT_LIMIT after the core clock cases");
+    check_status(0);
+    check_counters("after the core clock cases");
   endtask
 
   // BIST through the TAP
