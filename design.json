@@ -21,7 +21,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=ordering", "+test=device",
-                 "+test=errors", "+test=deadlock", "+test=resets", "+test=registers",
+                 "+test=errors", "+test=deadlock", "+test=resets",
+                 "+test=registers +stuck_macro=u_rob_5,127,41,1",
                  "+test=mbist", "+test=collisions", "+test=random", "+test=tck"]
   },
   "spec": "doc/specification.rst",

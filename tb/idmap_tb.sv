@@ -1808,7 +1808,91 @@ module idmap_tb;
       expect_register(REG_SLOT_LIMIT, slots_reset, "SLOT_LIMIT after a fabric reset in a read");
     end
     check_counters("at the end");
+    run_stuck_bit();
     run_core_clock_registers();
+  endtask
+
+  // BIST with a stuck bit planted in one register file by +stuck_macro=NAME,WORD,BIT,VALUE. The
+  // run's traffic must never reach that word, so it is placed in a reorder-buffer word above the
+  // read slots the run holds at once.
+  string      stuck_name;
+  bit         stuck_planted;
+
+  initial begin
+    string text;
+    stuck_planted = $value$plusargs("stuck_macro=%s", text);
+    stuck_name = "";
+    for (int i = 0; i < text.len() && text.getc(i) != ","; i++) stuck_name = {stuck_name, string'(text.getc(i))};
+  end
+
+  always @(posedge clk) begin
+    if (stuck_planted && core_live && model.reads_held_high() >= 100) begin
+      fail("read traffic is near the reorder-buffer word with the stuck bit");
+    end
+  end
+
+  function automatic int fail_bit(input string name);
+    if (name.len() == 7 && name.substr(0, 5) == "u_rob_") return 4 + name.getc(6) - "0";
+    if (name == "u_slot_store") return 12;
+    if (name == "u_wstage_0") return 13;
+    if (name == "u_wstage_1") return 14;
+    return -1;
+  endfunction
+
+  // Expect done with exactly the planted macro failed, at several status reads
+  task automatic expect_stuck_result(input int bit_index, input string when);
+    bit [15:0] status;
+    bit [15:0] expected;
+    expected = 16'b0100;
+    expected[bit_index] = 1'b1;
+    for (int scan = 0; scan < 3; scan++) begin
+      bist_status(status);
+      if (status !== expected) fail($sformatf("MBIST_STATUS %h %s, expected %h", status, when, expected));
+    end
+  endtask
+
+  task automatic run_stuck_bit();
+    bit [15:0] status;
+    bit ran;
+    int bit_index;
+    int runs_before;
+
+    if (!stuck_planted) return;
+    bit_index = fail_bit(stuck_name);
+    if (bit_index < 0) begin
+      fail({"no register file named ", stuck_name});
+      return;
+    end
+    bist_window = 1;
+
+    // A run finds the stuck bit in its macro alone
+    runs_before = bist_runs_seen;
+    bist_request();
+    cycles(300);
+    bist_status(status);
+    if (status[3:0] !== 4'b0010 || (status[14:4] & ~(11'd1 << (bit_index - 4))) !== 11'd0) begin
+      fail($sformatf("MBIST_STATUS %h during a run with a stuck bit in %s", status, stuck_name));
+    end
+    bist_wait(ran, 30000);
+    expect_stuck_result(bit_index, {"after a run with a stuck bit in ", stuck_name});
+    if (bist_runs_seen - runs_before != 1) fail($sformatf("%0d runs for one start", bist_runs_seen - runs_before));
+
+    // A start refused as busy clears the results
+    u_slave.read_latency = 300;
+    for (int i = 0; i < 4; i++) void'(u_l2.read(3'(i), random_line()));
+    while (model.reads_at_slave() < 4) @(posedge clk);
+    bist_request();
+    bist_status(status);
+    if (status !== 16'h0001) fail($sformatf("MBIST_STATUS %h after a start refused as busy, expected 0001", status));
+    u_slave.read_latency = 8;
+    drain(3000, "reads over a refused start");
+
+    // The next run finds it again
+    bist_request();
+    bist_wait(ran, 30000);
+    expect_stuck_result(bit_index, {"after a second run with a stuck bit in ", stuck_name});
+    bist_window = 0;
+    note($sformatf("BIST reported the stuck bit in %s alone, in fail bit %0d", stuck_name, bit_index));
   endtask
 
   // Core-register reads with clk slower than fab_clk or stopped, and a fabric reset in a read
