@@ -26,6 +26,36 @@ package idmap_ref;
   localparam bit [3:0] IR_MBIST_CTRL   = 4'b1000;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
 
+  // l2_req_ready at a BIST start, in clk edges counted from the TCK edge that launches the start
+  localparam int START_READY_LOW    = 5;
+  localparam int START_BACK_QUIET   = 12;
+  localparam int START_BACK_COMMAND = 12;
+  localparam int START_BACK_BEAT    = 11;
+  localparam int START_RUN_LOW      = 785;
+  localparam int START_TRACE        = 1024;
+
+  // Edges at which ready falls and returns for a start that the core holds for. Ready is low from
+  // START_READY_LOW, or from the edge after the last beat of a line write still owed then. A start
+  // refused after the hold gives ready back a fixed count after the last transfer taken, one edge
+  // sooner if that transfer carried only a data beat; a run keeps it low for START_RUN_LOW edges.
+  function automatic void start_ready_edges(input int owed, input bit command [START_TRACE],
+                                            input bit line_write [START_TRACE], input bit data [START_TRACE],
+                                            input bit ran, output int fall, output int back);
+    fall = 0;
+    back = START_BACK_QUIET;
+    for (int k = 1; k < START_TRACE && fall == 0; k++) begin
+      if (k >= START_READY_LOW && owed == 0) begin
+        fall = k;
+      end else begin
+        if (command[k] && back < k + START_BACK_COMMAND) back = k + START_BACK_COMMAND;
+        if (data[k] && !command[k] && back < k + START_BACK_BEAT) back = k + START_BACK_BEAT;
+        if (line_write[k]) owed = 3;
+        else if (data[k] && owed > 0) owed--;
+      end
+    end
+    if (ran) back = fall + START_RUN_LOW;
+  endfunction
+
   // One transfer on the west request channel
   typedef struct packed {
     bit         cmd;

@@ -2104,6 +2104,60 @@ module idmap_tb;
     end
   endtask
 
+  // l2_req_ready and the transfers taken at each clk edge of a start, counted from the second
+  // TCK edge after Update-DR, at which the TAP launches the start
+  bit  start_ready [START_TRACE];
+  bit  start_command [START_TRACE];
+  bit  start_line_write [START_TRACE];
+  bit  start_data [START_TRACE];
+  int  start_owed;
+  int  start_held;
+  int  start_length;
+
+  task automatic record_start();
+    int updates;
+    bit fallen;
+    updates = u_tap.dr_updates;
+    wait (u_tap.dr_updates != updates);
+    repeat (2) @(posedge tap_tck);
+    start_owed = model.open_write_beats;
+    start_held = model.reads_held_high() + model.writes_held_high();
+    fallen = 0;
+    start_length = START_TRACE;
+    for (int k = 1; k < START_TRACE; k++) begin
+      @(posedge clk);
+      start_ready[k] = l2_req_ready;
+      start_command[k] = l2_req_valid && l2_req_ready && l2_req_cmd;
+      start_line_write[k] = l2_req_valid && l2_req_ready && l2_req_cmd && l2_req_write && !l2_req_device;
+      start_data[k] = l2_req_valid && l2_req_ready && l2_req_data;
+      if (k >= START_READY_LOW && l2_req_ready !== 1'b1) fallen = 1;
+      if ((fallen && l2_req_ready === 1'b1) || (!fallen && k >= 40)) begin
+        start_length = k + 1;
+        break;
+      end
+    end
+  endtask
+
+  // A start that the core held for must match the model at every edge. Only a start refused at
+  // once, while a request already held a slot, leaves ready alone.
+  task automatic check_start_ready(input bit [15:0] status, input string when);
+    int fall;
+    int back;
+    int seen_fall;
+    int seen_back;
+    start_ready_edges(start_owed, start_command, start_line_write, start_data, !status[0], fall, back);
+    seen_fall = 0;
+    seen_back = 0;
+    for (int k = 1; k < start_length && seen_back == 0; k++) begin
+      if (seen_fall == 0 && start_ready[k] !== 1'b1) seen_fall = k;
+      else if (seen_fall != 0 && start_ready[k] === 1'b1) seen_back = k;
+    end
+    if ((seen_fall != fall || seen_back != back) && !(status[0] && start_held > 0)) begin
+      fail($sformatf("l2_req_ready at the start of %s: low from edge %0d to %0d, expected %0d to %0d", when,
+                     seen_fall, seen_back - 1, fall, back - 1));
+    end
+  endtask
+
   task automatic run_mbist();
     bit [3:0] captured;
     bit [31:0] out;
@@ -2206,11 +2260,12 @@ module idmap_tb;
     drain(3000, "reads held over a refused start");
     note("start with slots in use refused as busy");
 
-    // Start swept across a read and a line write
+    // Start swept across a read, a line write with a read on each later beat, and a line write
+    // alone, with l2_req_ready checked at every edge of each start
     u_slave.write_latency = 8;
     passes = 0;
     refusals = 0;
-    for (int kind = 0; kind < 2; kind++) begin
+    for (int kind = 0; kind < 3; kind++) begin
       for (int step = 0; step < ((kind == 0) ? 40 : 24); step++) begin
         bist_select(IR_MBIST_CTRL);
         bist_window = 1;
@@ -2225,9 +2280,10 @@ module idmap_tb;
             end else begin
               cycles(hold_delay - 16 + step);
               void'(u_l2.line_write(3'(step), random_line()));
-              for (int k = 1; k <= 3; k++) void'(u_l2.read(3'(step + k), random_line()));
+              if (kind == 1) for (int k = 1; k <= 3; k++) void'(u_l2.read(3'(step + k), random_line()));
             end
           end
+          record_start();
         join
         bist_wait(ran, 30000);
         bist_status(status);
@@ -2237,6 +2293,7 @@ module idmap_tb;
           expect_pass(status, $sformatf("sweep step %0d", step));
           passes++;
         end
+        check_start_ready(status, $sformatf("sweep %0d step %0d", kind, step));
         bist_window = 0;
         drain(3000, "request around a BIST start");
       end

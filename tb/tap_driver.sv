@@ -17,12 +17,14 @@ module tap_driver (
   bit         state_known;
   int         failures;
   int         dr_selects;
+  int         dr_updates;
 
   initial begin
     state = TEST_LOGIC_RESET;
     state_known = 0;
     failures = 0;
     dr_selects = 0;
+    dr_updates = 0;
     tms = 1;
     tdi = 0;
   end
@@ -67,6 +69,7 @@ module tap_driver (
           complain("TDO unknown in shift");
         end
       end
+      if (next_state(state, tms) == UPDATE_DR) dr_updates <= dr_updates + 1;
       state <= next_state(state, tms);
     end
   end
