@@ -529,6 +529,11 @@ Any access to a core-domain register (STATUS or a counter, read or write) during
 ends with an ERROR response of two cycles, as AHB-Lite requires. So does a read whose value
 the core sampled while in reset. ID and SLOT_LIMIT are served normally.
 
+Core-register reads work with ``clk`` at any rate from stopped to 800 MHz, whatever its relation
+to ``fab_clk``. A stopped core clock can't answer, so a read holds its wait states until ``clk``
+runs again and then returns the current value. A fabric reset abandons a read in its wait states,
+and the next read returns its own register, however slow ``clk`` is.
+
 Test access port and memory BIST
 ================================
 
@@ -571,6 +576,44 @@ Test-Logic-Reset while BIST is idle keeps the last results.
 
 To run BIST, shift MBIST_CTRL with 1 and poll MBIST_STATUS until done or busy is set. A run
 takes under a thousand core cycles.
+
+The TAP and the BIST handshakes work with ``clk`` at any rate from stopped to 800 MHz, as while a
+tester drives the TAP with the core clock gated off or in PLL bypass. While ``clk`` is stopped, a
+start waits and runs once ``clk`` runs. A Test-Logic-Reset is remembered until the core has taken
+it, so it aborts a run even when the TAP has left the state before a slow or stopped core clock
+could see it. A start that the core had not taken when the TAP reset came is cancelled, and the
+last results are kept. MBIST_STATUS is a copy that the core refreshes, so with ``clk`` stopped it
+reads as it stood when ``clk`` stopped.
+
+Request channel at a start
+--------------------------
+
+A start reaches the core through a two-stage synchronizer. Count rising edges of ``clk`` from the
+rising TCK edge at which the TAP launches the start, which is the second one after the edge that
+enters Update-DR. The table gives ``l2_req_ready`` at those edges when no slot is in use as the core
+takes the start. In zero-delay simulation the counts are exact. In silicon the synchronizer can add
+one edge to all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - ``clk`` edge
+   * - Last edge at which a transfer can be taken
+     - 4, or the last beat of a line write whose beats are still owed then
+   * - ``l2_req_ready`` first low
+     - the edge after that
+   * - ``l2_req_ready`` high again after a start refused as busy
+     - the latest of edge 12, the edge of the last transfer with a command plus 12, and the edge
+       of the last transfer with only a write data beat plus 11
+   * - ``l2_req_ready`` high again after a run
+     - 785 edges after it was first low
+
+A start that finds a slot in use is refused at once and leaves ``l2_req_ready`` alone. While a
+line write's beats are still owed the start waits for them, and the write's slot then makes it
+end as busy. For example, a line write taken at edge 2 with its beats at edges 3 to 5 and no
+riding reads keeps ready high to edge 5, and ready is low from edge 6 and high again at edge 16.
 
 Where requests meet
 ===================

@@ -27,7 +27,8 @@ every port from bench models:
   by its model's module name (below).
 
 Every run applies each clock at its own period (``clk`` 1.25 ns, ``fab_clk`` 5 ns, ``tap_tck``
-20 ns) and every reset at its level. Each run has a watchdog, prints its progress, and ends with
+20 ns) and every reset at its level. The ``registers`` and ``tck`` runs also stop ``clk`` at either
+level or run it at 80 or 320 ns for a while, and a time watchdog of 3 ms bounds every run. Each run has a watchdog, prints its progress, and ends with
 ``BENCH PASS``. A ``BENCH FAIL``, an ``$error``, a failed assertion or a time-out fails it. The
 bench never sizes itself to ``SLOTS``, reaches inside the design, uses DPI or writes files.
 The register-file monitors, which read the macros' ports, are compiled only into the own
@@ -113,13 +114,21 @@ Runs
      -
    * - ``registers``
      - Every AHB-Lite register, ERROR during a core reset, the slot-limit crossing, and a
-       fabric reset during a pending limit write (second review, case 3).
+       fabric reset during a pending limit write (second review, case 3). Core registers read
+       with ``clk`` at 80 and 320 ns, a read that holds wait states while ``clk`` is stopped,
+       ``clk`` stopped at each point of a read, and a one-cycle fabric reset at every
+       ``fab_clk`` cycle of a read with ``clk`` slow, after which the next read must return its
+       own register. With ``+stuck_macro``, BIST on a stuck bit in ``u_rob_5`` reports done with
+       that fail bit alone at every status read, a start refused as busy clears it, and the next
+       run reports it again.
      -
    * - ``mbist``
      - BIST through the TAP on all 11 macros passing, with the March window on the first and
        last runs, the start swept over core cycles around a read and a line write (DR-08,
        M-1), a start with slots in use reporting busy at once (case 4), a TAP reset abort, and
-       an IR scan from the first TCK edge after TRST (DR-06).
+       an IR scan from the first TCK edge after TRST (DR-06). The sweep also crosses a line write
+       without riding reads, and ``l2_req_ready`` is checked at every edge of each start against
+       the reference model.
      -
    * - ``collisions``
      - Slot store reads and writes meeting on one word (drain against allocation and B lookup
@@ -136,7 +145,10 @@ Runs
        passes; TRST while parked after a start aborts the run, MBIST_STATUS reads 0 and no full
        run follows; status scans parked at each of eight edges while a run ends read running
        (always, once Capture-DR came before the stop) or done with pass, and show done within
-       three scans.
+       three scans. With ``clk`` stopped low or high or at 80 or 320 ns: a start waits for a
+       stopped ``clk`` and runs once, TRST or TMS in a start handshake starts no run, and TRST or
+       TMS during a run, alone or cutting a status scan, aborts it. The next start then runs once
+       and passes.
      -
 
 Every run also checks that a transfer carrying a beat of an accepted line write is never
@@ -147,6 +159,16 @@ RTL with one fault: a BIST engine that ignores the TAP's reset failed the TRST p
 read 000c, and a full run followed); a start request that is not cleared at launch failed the
 parked starts (three and four runs for one start); and a status copy that stops refreshing once
 it holds done failed the status scans (000c captured during a run).
+
+The core clock cases of ``tck`` failed on the RTL before the TAP kept its reset flag until the
+core acknowledged it: six of the eight aborts with ``clk`` stopped or slow went on to a full run
+and read 000c. The fabric reset sweep of ``registers`` fails on the current RTL. A one-cycle
+fabric reset 44 or 45 ``fab_clk`` cycles into a WRITE_LINES read with ``clk`` at 80 ns, or 188
+or 189 cycles into it at 320 ns, makes the next READ_LINES read return the WRITE_LINES value.
+The core captures the cut read just before the next read starts, and the fabric takes that
+acknowledge as the answer to the new request. A copy of the RTL whose intake reads empty while a
+line write's last beat is still in the west register fails the ``mbist`` ready check at four
+steps of the sweep.
 
 Tests from the model check
 --------------------------
