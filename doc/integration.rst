@@ -221,11 +221,14 @@ Hand-off views
 ==============
 
 ``make handoff`` runs the flow to the final layout and collects the views in
-``build/handoff``.
+``build/handoff``. ``make handoff-views`` writes the constraints, timing models, abstract and
+netlist alone, each in a session of its own from the final database. The small text views are
+also committed in ``handoff/``, and ``make handoff-refresh`` copies them there from
+``build/handoff``. The sign-off run checks that the committed copies equal the built ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
    * - View
      - Contents
@@ -233,17 +236,107 @@ Hand-off views
      - The routed layout. The register-file macros are empty cells, to be filled from the
        kit's macro views at chip level.
    * - ``idmap.lef``
-     - The abstract: outline, pins with their layers, obstructions, and the supply pins on M9.
-   * - ``idmap_ss.lib``, ``idmap_tt.lib``, ``idmap_ff.lib``
-     - Timing models, one per corner, with ideal input drive.
+     - The abstract: outline, pins with their layers, and every layer from M1 to M9 blocked
+       over the whole block.
+   * - ``idmap_func_ss.lib``, ``idmap_func_tt.lib``, ``idmap_func_ff.lib``
+     - Timing models of the functional mode at SS, TT and FF.
+   * - ``idmap_shift_ss.lib``, ``idmap_shift_ff.lib``
+     - Timing models of scan shift at SS and FF.
+   * - ``idmap_func.sdc``, ``idmap_shift.sdc``, ``idmap_capture.sdc``, ``idmap_mbist.sdc``
+     - The constraints of each mode, self-contained.
    * - ``idmap.v``
      - The final netlist, with scan flip-flops and lockup latches.
    * - ``idmap.spef``
      - Extracted parasitics of the routed block.
-   * - ``idmap_func.sdc``, ``idmap_shift.sdc``, ``idmap_capture.sdc``, ``idmap_mbist.sdc``
-     - The constraints of each mode, with the files they read.
    * - ``scan_chains.txt``
      - The chain description, as described under Scan.
+
+Constraints
+-----------
+
+Each mode's SDC is written from the final database after the clock tree. The mode's source
+constraints are read and written back with every helper call resolved to numbers and leaf
+objects, and no file is sourced, so any timer can read them. Each port budget counts from the
+clock arrival at one named register clock pin (``-reference_pin``), the register nearest the
+mean arrival of its clock. The files therefore apply to the block's own netlist and
+parasitics, for example in flat timing of the chip with the block read in by ``read_spef
+-path``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - SDC
+     - Use at chip level
+   * - ``idmap_func.sdc``
+     - Functional timing of the block in the chip, and the port budgets that the chip must keep
+       in function. ``scan_mode`` and ``scan_en`` are held low and BIST is idle.
+   * - ``idmap_shift.sdc``
+     - Scan chain timing through ``scan_in`` and ``scan_out``, with ``clk`` and ``fab_clk``
+       at 100 MHz from the tester and ``scan_mode`` high.
+   * - ``idmap_capture.sdc``
+     - At-speed capture with the functional periods, ``scan_mode`` high and ``scan_en`` low.
+   * - ``idmap_mbist.sdc``
+     - Memory BIST at speed, with every macro on its BIST port.
+
+Timing models
+-------------
+
+The models are written from the final database with its extracted parasitics, one mode and
+corner per session, because a session with several corners gives the fast model the slow
+clock-to-output delays. Each is written from its mode's SDC without ``set_driving_cell``, so
+its arcs assume an ideal input drive and carry no driver delay. The first line of each file
+names the mode that it represents. No model is written for capture or BIST. Time those modes
+on the netlist and parasitics with their SDC.
+
+Note the following when you use a model:
+
+* Its arcs count from the block's ``clk``, ``fab_clk`` and ``tap_tck`` pins and include the
+  block's own clock tree. An input therefore has a large hold requirement, for example
+  225 ps after the clock edge at ``clk`` for ``l2_req_addr[10]`` in ``idmap_func_ss.lib``.
+* Its setup and hold checks already contain the block's 5% derates. Its delay arcs
+  (clock to output) do not, so apply the chip's 5% OCV derate to them as to any cell.
+* ``rst_n`` in function and ``tap_trst_n`` in every mode are bounded by a maximum delay that
+  ignores clock latency. A model can't hold such a bound, and its setup figure for these two
+  inputs is optimistic by the clock tree's latency (291 ps for ``rst_n`` at SS). Drive them as
+  the asynchronous resets described under Resets.
+
+Checks
+------
+
+Three checks judge the views as they stand in ``build/handoff``. Each was seen to fail on a
+planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - What it compares
+     - Result at commit 2be81b9
+   * - ``make check-sdc``
+     - Reads each mode's SDC in a fresh timing session against the final netlist. Any message
+       after the read, a sourced file or a helper call fails it.
+     - 4 of 4 modes read cleanly, 3 clocks each, in 11 s. Fails on a misspelt port.
+   * - ``make check-models``
+     - Times every port of the routed block (final netlist, its parasitics, the mode's SDC) and
+       of each model in a wrapper netlist, with the same port constraints. The setup and hold
+       slack of each port must agree, with the model at most 2 ps optimistic and 10 ps
+       pessimistic.
+     - 5 models, 8,414 arcs within the tolerance, in 81 s. The largest difference is 5.8 ps
+       at SS, 4.0 ps at TT and 2.7 ps at FF, all on the hold of ``axi_rvalid``, where the
+       model is pessimistic. Fails on a hold arc made 30 ps optimistic.
+   * - ``make check-abstract``
+     - Holds the abstract to the final DEF and GDS: size, pin names and count, pin layers,
+       edges and shapes, and blocked layers.
+     - 154.602 x 119.07 um, 910 pins: 347 on M4 at the west edge, 432 on M4 at the east
+       edge, 129 on M5 at the south edge, and VDD and VSS in 42 shapes on M9. M1 to M9 are
+       blocked. Runs in 3 s. Fails on a pin moved to M3.
+
+In ``make check-models`` the port delays count from the clock ports rather than from the
+reference registers, because a model has no inner pins. Its slacks are therefore not the
+sign-off's port slacks, and negative hold slacks there are expected. ``make check-handoff``
+runs all three checks.
 
 The test registers are those of the interface specification. The IR figures are the static
 drop per rail from the block's sign-off run at the peak workload, and they are estimates.
