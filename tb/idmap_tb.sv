@@ -1959,8 +1959,7 @@ module idmap_tb;
     end
     note("core register reads held wait states while clk stopped and were served when it ran");
 
-    // A fabric reset cuts a read of WRITE_LINES at each point; a read of READ_LINES in the first
-    // cycle after it must return READ_LINES
+    // Cut a WRITE_LINES read at each point by a fabric reset, then read READ_LINES at once
     foreach (periods[i]) begin
       int span;
       span = int'(periods[i] / 5.0) * 4 + 8;
