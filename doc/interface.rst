@@ -532,7 +532,9 @@ the core sampled while in reset. ID and SLOT_LIMIT are served normally.
 Core-register reads work with ``clk`` at any rate from stopped to 800 MHz, whatever its relation
 to ``fab_clk``. A stopped core clock can't answer, so a read holds its wait states until ``clk``
 runs again and then returns the current value. A fabric reset abandons a read in its wait states,
-and the next read returns its own register, however slow ``clk`` is.
+and the next read returns its own register, however slow ``clk`` is. The handshake of the
+abandoned read still runs to its end, because the core may take the request long after the
+reset, and its value is dropped. A core-register read after the reset waits for that.
 
 Test access port and memory BIST
 ================================
@@ -673,9 +675,9 @@ list or resource, or states that their order is free.
    * - A slot limit written as 0, or above ``SLOTS``
      - The core uses 1, or ``SLOTS``.
    * - A fabric reset while the core captures the slot limit
-     - The held data changes only while request and acknowledge are both low, and the core
-       takes the old or the new value whole. The fabric then sends its reset value
-       (``SLOTS``) again.
+     - The handshake runs to its end, the held data changes only while request and
+       acknowledge are both low, and the core takes the old value whole. The fabric then
+       sends its reset value (``SLOTS``) again.
    * - A BIST start while any slot is in use
      - Busy is reported at once, and ``l2_req_ready`` is left alone.
    * - A BIST start that meets a request in flight with no slot yet in use
@@ -701,8 +703,9 @@ list or resource, or states that their order is free.
      - The registers return to their reset values and traffic goes on. The slot limit
        becomes ``SLOTS``.
    * - An AHB access in the first ``fab_clk`` cycle after ``fab_rst_n`` rises
-     - Served. A core-register access waits until the core's acknowledge reads low, which
-       takes about six ``fab_clk`` cycles.
+     - Served. A core-register access waits until a handshake that the reset met has ended
+       and the core's acknowledge reads low, which takes about six ``fab_clk`` cycles with
+       ``clk`` at 800 MHz.
    * - A TAP reset alone, in mid-traffic
      - The TAP enters Test-Logic-Reset and a BIST run is aborted, with the macros returned to
        function and the request channel released. Traffic goes on.

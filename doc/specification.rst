@@ -259,7 +259,8 @@ is in reset.
    * - ``fab_rst_n``
      - Returns the AHB-Lite registers to their reset values while traffic goes on. The reset
        value of SLOT_LIMIT is sent to the core. The first transfer after the reset is served.
-       A core-register access then waits until the core's acknowledge reads low.
+       A register-read or slot-limit handshake that the reset meets runs to its end, and a
+       read's value is dropped. A core-register access then waits for that.
    * - ``tap_trst_n``
      - Puts the TAP in Test-Logic-Reset with BYPASS selected and aborts a BIST run in
        progress. The macros return to function and the request channel is released. Traffic

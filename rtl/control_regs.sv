@@ -67,6 +67,8 @@ module control_regs #(
   logic        read_acknowledge_fabric;
   logic        read_start;
   logic        read_done;
+  logic        read_owned;
+  logic        read_answered;
   logic        read_error;
   logic        read_request_core;
   logic        read_capture;
@@ -112,8 +114,8 @@ module control_regs #(
 
   assign core_in_reset = !core_running;
 
-  // Give a request that a fabric reset cut short time to reach the core's acknowledge.
-  // Only then does an acknowledge that reads low mean the core has let go of the held data.
+  // Wait three cycles after a fabric reset before a handshake starts, so that both
+  // acknowledge synchronizers hold samples taken after the reset.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       settle <= 3'b000;
@@ -135,7 +137,7 @@ module control_regs #(
       read_wait <= 1'b0;
       limit_write <= 1'b0;
     end else if (read_wait) begin
-      if (read_done) begin
+      if (read_answered) begin
         read_wait <= 1'b0;
         ahb_hreadyout <= !read_error;
         ahb_hresp <= read_error;
@@ -190,7 +192,7 @@ module control_regs #(
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       ahb_hrdata <= 32'd0;
-    end else if (read_done) begin
+    end else if (read_answered) begin
       ahb_hrdata <= read_data;
     end else if (transfer && !ahb_hwrite && !read_wait) begin
       ahb_hrdata <= fabric_value;
@@ -204,16 +206,30 @@ module control_regs #(
     .sync_out (read_acknowledge_fabric)
   );
 
-  assign read_start = read_wait && !read_request && !read_acknowledge_fabric && settled;
+  assign read_start = fab_rst_n && read_wait && !read_request && !read_acknowledge_fabric && settled;
   assign read_done = read_request && read_acknowledge_fabric;
+  assign read_answered = read_done && read_owned;
 
+  // Let a request that a fabric reset meets run to its end, because a slow or stopped core
+  // clock may still take it later. Only both resets together clear it, as at power-up.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
+    if (!fab_rst_n && core_in_reset) begin
       read_request <= 1'b0;
     end else if (read_start) begin
       read_request <= 1'b1;
     end else if (read_done) begin
       read_request <= 1'b0;
+    end
+  end
+
+  // Drop the answer to a request that a fabric reset left behind
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      read_owned <= 1'b0;
+    end else if (read_start) begin
+      read_owned <= 1'b1;
+    end else if (read_done) begin
+      read_owned <= 1'b0;
     end
   end
 
@@ -237,7 +253,7 @@ module control_regs #(
     .sync_out (limit_needed_fabric)
   );
 
-  assign limit_start = (limit_pending || limit_needed_fabric) && !limit_request && !limit_acknowledge_fabric && settled && core_running;
+  assign limit_start = fab_rst_n && (limit_pending || limit_needed_fabric) && !limit_request && !limit_acknowledge_fabric && settled && core_running;
   assign limit_done = limit_request && limit_acknowledge_fabric;
 
   // Start pending, so a fabric reset sends the reset value again
@@ -251,8 +267,9 @@ module control_regs #(
     end
   end
 
+  // Finish a handshake that a fabric reset meets, as for reads
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
+    if (!fab_rst_n && core_in_reset) begin
       limit_request <= 1'b0;
     end else if (limit_start) begin
       limit_request <= 1'b1;
