@@ -119,7 +119,8 @@ handoff: handoff-views $(FINAL_GDS) $(SCAN_CHAINS)
 	@ls $(HANDOFF_DIR)
 
 # Copy the small text views into the committed folder, after make handoff
-HANDOFF_TEXT := $(HANDOFF_ABSTRACT) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+HANDOFF_TEXT := $(HANDOFF_ABSTRACT) $(HANDOFF_MODELS) $(HANDOFF_SDCS) \
+  $(HANDOFF_DIR)/idmap_scan_chains.txt $(HANDOFF_DIR)/idmap_test_registers.toml
 handoff-refresh: $(HANDOFF_TEXT)
 	@mkdir -p handoff
 	cp $(HANDOFF_TEXT) handoff/
