@@ -27,8 +27,9 @@ every port from bench models:
   by its model's module name (below).
 
 Every run applies each clock at its own period (``clk`` 1.25 ns, ``fab_clk`` 5 ns, ``tap_tck``
-20 ns) and every reset at its level. The ``registers`` and ``tck`` runs also stop ``clk`` at either
-level or run it at 80 or 320 ns for a while, and a time watchdog of 3 ms bounds every run. Each run has a watchdog, prints its progress, and ends with
+20 ns) and every reset at its level. The ``registers`` and ``tck`` runs also stop ``clk`` at
+either level or run it at 80 or 320 ns for a while, and a time watchdog of 3 ms bounds every
+run. Each run has a watchdog, prints its progress, and ends with
 ``BENCH PASS``. A ``BENCH FAIL``, an ``$error``, a failed assertion or a time-out fails it. The
 bench never sizes itself to ``SLOTS``, reaches inside the design, uses DPI or writes files.
 The register-file monitors, which read the macros' ports, are compiled only into the own
@@ -162,11 +163,11 @@ it holds done failed the status scans (000c captured during a run).
 
 The core clock cases of ``tck`` failed on the RTL before the TAP kept its reset flag until the
 core acknowledged it: six of the eight aborts with ``clk`` stopped or slow went on to a full run
-and read 000c. The fabric reset sweep of ``registers`` fails on the current RTL. A one-cycle
-fabric reset 44 or 45 ``fab_clk`` cycles into a WRITE_LINES read with ``clk`` at 80 ns, or 188
-or 189 cycles into it at 320 ns, makes the next READ_LINES read return the WRITE_LINES value.
-The core captures the cut read just before the next read starts, and the fabric takes that
-acknowledge as the answer to the new request. A copy of the RTL whose intake reads empty while a
+and read 000c. The fabric reset sweep of ``registers`` failed on the RTL before a fabric reset let a
+handshake in flight finish. A one-cycle fabric reset 44 or 45 ``fab_clk`` cycles into a
+WRITE_LINES read with ``clk`` at 80 ns, or 188 or 189 cycles into it at 320 ns, made the next
+READ_LINES read return the WRITE_LINES value. The core captured the cut read just before the
+next read started, and the fabric took that acknowledge as the answer to the new request. A copy of the RTL whose intake reads empty while a
 line write's last beat is still in the west register fails the ``mbist`` ready check at four
 steps of the sweep.
 
@@ -271,9 +272,21 @@ resets, register reads and BIST starts raised that to 22 of 30 and 20 of 20. Two
 followed: monitors bound to the register files caught two more (24 of 30 at commit 7e0cb17), but
 the sign-off command's design check forbids a bench that reaches inside the design, so they
 moved to the own monitor check, and the sign-off figure is 22 of 30 again; tests with TCK parked
-around starts, across TRST and in status scans (the ``tck`` run) caught none. The bar of 26 is
-missed, and the item stands on the pending list. The eight survivors, by reasoning on the RTL and
-not by proof (the sign-off command's bounded proof left each undecided):
+around starts, across TRST and in status scans (the ``tck`` run) caught none.
+
+A fourth round closed three gaps in the bench itself: the core clock stopped or slower than TCK
+and ``fab_clk`` (``tck`` and ``registers``), a register file failing BIST (``registers``, with
+``+stuck_macro``), and ``l2_req_ready`` checked at every edge of a BIST start (``mbist``). The
+first of these found two faults in the design, both fixed (runs/crossings_slow_clock.rst), and
+the fixes changed the draw. The last catches the intake-empty mutant of the third round
+(``request_intake.sv`` 294). The sign-off command's configuration now gives its tools four
+times their default time-outs (``patience``), but the bounded proofs and the spread analysis
+behind a survivor ran with the same CPU limits as before (20 s and 17 s), and the mutant check
+took 561 s against 331 s. No survivor was decided by the longer time-out.
+
+The figure is 23 of 30 over all modules (26 asked) and 20 of 20 in control logic, so the bar
+is missed and the item stands on the pending list. The seven survivors, by reasoning on the RTL
+and not by proof:
 
 .. list-table::
    :header-rows: 1
@@ -281,34 +294,33 @@ not by proof (the sign-off command's bounded proof left each undecided):
 
    * - Survivor
      - Why no test at the ports sees it
-   * - ``mbist.sv`` 259: the BIST step's write enable stuck at 1
+   * - ``mbist.sv`` 264: the BIST step's write enable stuck at 1
      - March C-'s last element then also writes 0 over each word that holds 0, which changes no
-       word and no result. Only the register files' pins show it; the own monitor check
-       catches it.
+       word and no result, with or without a stuck bit. Only the register files' pins show it;
+       the own monitor check catches it.
    * - ``clock_gate.sv`` 9: a reorder-buffer write clock gate's test enable stuck at 0
      - In scan mode that gate then opens only on writes, which the macro takes alike. Only its
        clock pin shows it; the own monitor check catches it.
-   * - ``mbist.sv`` 187: the finish count's compare inverted for the hold register alone
+   * - ``mbist.sv`` 192: the finish count's compare inverted for the hold register alone
      - The hold register drops three cycles early, but the intake is held by the hold or the
        running flag, and the running flag falls in the same cycle as before.
-   * - ``control_regs.sv`` 223: the register-read select loaded in every fabric cycle
-     - The select follows the address of the last AHB transfer, which can't change while a core
-       read waits, because the bus is stalled; the core samples it once, at the request. The
-       mutant breaks only the crossing rule (held while request or acknowledge is high), which
-       matters for metastability, not in zero-delay simulation.
-   * - ``tap_controller.sv`` 247: the status request toggled on every TCK edge
-     - The core answers in about 4 ns, well inside a TCK period, so every toggle is still
-       answered, and MBIST_STATUS shows each snapshot two TCK cycles sooner. The interface
-       specification asks a driver to poll and bounds no staleness that this would break.
-   * - ``tap_controller.sv`` 186 and 189: the two-edge settle after a reset shortened, or
-       cleared at Capture-IR instead of Test-Logic-Reset
-     - The first status request after a reset does not read the acknowledge, and a start can't
-       be wanted before an Update-DR several edges later, so both synchronizers hold fresh
-       samples before either is read.
-   * - ``request_intake.sv`` 294: the intake reads empty while a line write's last beat is in
-       the west register
-     - By then the write holds a slot, so a start still ends as busy. Only the cycle in which
-       busy is reported and ready returns moves by one, which the specification does not fix.
+   * - ``control_regs.sv`` 239: the register-read select loaded in every fabric cycle
+     - The select follows the address of the last AHB transfer. That can't change while a core
+       read waits, because the bus is stalled. After a fabric reset it can change while the
+       abandoned read's handshake ends, but that answer is dropped. The mutant breaks only the
+       crossing rule (held while request or acknowledge is high), which matters for
+       metastability, not in zero-delay simulation.
+   * - ``tap_controller.sv`` 261: the status request toggled on every TCK edge
+     - The core answers each change it samples with a fresh snapshot, and the TAP copies the
+       latest one whenever the acknowledge matches the request. With ``clk`` fast or slow,
+       MBIST_STATUS then shows each result as soon as or sooner than before. The interface
+       specification asks a driver to poll and bounds only how late a result may show.
+   * - ``tap_controller.sv`` 198 and 201: the two-edge settle after a reset shortened, or not
+       restarted by Test-Logic-Reset
+     - The settle only moves the TAP's reset-flag release and its first status request by one
+       or two TCK edges. A start can't be wanted before an Update-DR many edges later, and the
+       reset flag is released only on the core's acknowledge, so no run and no status read
+       changes.
 
 Coverage is collected from RTL freeze on.
 
