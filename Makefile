@@ -116,9 +116,10 @@ ci:
 	@$(call run_steps,$(CI_STEPS),ci)
 
 # The whole sign-off on the final layout, and the project's own checks
-# The hand-off views are built and checked ahead of the sign-off command, which compares them with
-# the committed ones. The IR figures for the hand-off read its report, so they come last.
-SIGNOFF_STEPS := equivalence check check-reset-x check-bist check-scan check-monitors \
+# The layout to GDS comes first, since the abstract check reads it. The hand-off views are built
+# and checked ahead of the sign-off command, which compares them with the committed ones. The
+# IR figures for the hand-off read its report, so they come last.
+SIGNOFF_STEPS := route equivalence check check-reset-x check-bist check-scan check-monitors \
   handoff-views handoff-test check-handoff signoff-run handoff-ir
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
