@@ -24,6 +24,7 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`signoff_whole`, 2nd    whole sign-off    +95.8     0    +5.6   --        0        6,769
 :doc:`layout_timing`, 4th    routed            +82.0     0    +12.0  --        0        --
 :doc:`signoff_whole`, 3rd    whole sign-off    +82.0     0    +12.0  --        0        6,770
+:doc:`signoff_whole`, 4th    whole sign-off    +84.0     0    +12.2  --        0        6,783
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
@@ -34,7 +35,7 @@ macros, grid, routing, DRC (the deck on 39 of the die's 192 windows, as it sampl
 (23.7 mW on the sustained workload) and IR drop (1.36%). The placed picture (``idmap_placed.png``)
 is written by ``make picture`` from the placed DEF, and the routed picture (``idmap_routed.png``,
 signal wires on M2 to M7 without the M8 and M9 mesh) by ``make picture-routed`` from the final
-DEF of the third :doc:`signoff_whole` run's layout (commit a940f10 and later). The :doc:`eco` row is a trial of the ECO stage on
+DEF of the fourth :doc:`signoff_whole` run's layout (commit 0d49572), as is the placed picture. The :doc:`eco` row is a trial of the ECO stage on
 that layout with a hold margin of 15 ps. The sign-off command's slack and electrical checks passed
 on it, at +94.2 ps setup and +5.6 ps hold.
 

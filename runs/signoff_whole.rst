@@ -131,6 +131,64 @@ mbist       +83.2      +12.0
 shift       +4354.0    +12.0
 ==========  =========  =========
 
+Fourth run
+----------
+
+Commit 0d49572, a fresh clone built by ``make signoff SIGNOFF_ARGS=--record`` from synthesis to
+GDS, after two fixes to the clock crossings that bench tests with a stopped or slow core clock
+called for (:doc:`crossings_slow_clock`), the fourth round of bench tests, and the hand-off views.
+The own checks passed first (equivalence, floorplan and SLVT share, the four-state reset run,
+BIST through the TAP and the scan shift on the routed netlist, the register-file monitors), and
+so did the hand-off checks of the constraints and timing models. The abstract check failed,
+because ``make signoff`` had not yet streamed the GDS that it reads; the target now builds the
+layout to GDS first (6424a91), and the check passed on the same files afterwards. The sign-off
+command ran from 02:52 to 03:33.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      12 of 12 items passed, 5 s
+   PASS  bench        17 of 17 items passed, 1146 s
+   PASS  slack        84 of 84 items passed, 1076 s
+   PASS  ir           2 of 2 items passed, 1093 s
+   PASS  drc          3 of 3 items passed, 1720 s
+   PASS  gatesim      24 of 24 items passed, 1781 s
+   OPEN  mutants      1 of 2 items passed, 2168 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   PASS  clocks       44 of 44 items passed, 2318 s
+   PASS  faults       13 of 13 items passed, 179 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN idmap (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, record
+
+The lock check passed, since this clone sat beside a copy of the locked limits. The sign-off
+command rewrote ``runs/signoff.csv`` in this run, and it is committed as written.
+
+===============================  ==================  ==================
+Figure                           Third run           Fourth run
+===============================  ==================  ==================
+Setup slack, worst (ps)          +82.0 (capture, SS) +84.0 (capture, SS)
+Hold slack, worst (ps)           +12.0 (every mode)  +12.2 (every mode, FF)
+Clock latency, skew (ps)         352, 37             353, 41
+Power, sustained workload (mW)   23.7                23.8
+IR drop, worst rail              1.61% (VSS)         1.38%
+Router markers, DRC markers      0, 0                0, 0
+Cells in the final layout        45,123 (39,341)     45,352 (39,308 logic)
+Utilization of the core          57.1%               57.2%
+Coverage, lines and branches     99.6%, 99.6%        99.8%, 99.8%
+Mutants, all and control         22 of 30, 20 of 20  23 of 30, 20 of 20
+===============================  ==================  ==================
+
+Worst paths of the fourth run by mode at SS (setup) and FF (hold), in ps:
+
+==========  =========  =========
+Mode        Setup      Hold
+==========  =========  =========
+func        +97.1      +12.2
+capture     +84.0      +12.2
+mbist       +97.1      +12.2
+shift       +4421.8    +12.2
+==========  =========  =========
+
 Register-file power
 -------------------
 
@@ -151,7 +209,8 @@ which the views leave to the cells that drive them.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b8f8a85, the RTL that both runs built. The outline is frozen with it:
+The RTL was frozen at commit b8f8a85, the RTL that the first three runs built. It changed twice
+since, for failing tests (5504658 and 7d29817, :doc:`crossings_slow_clock`). The outline is frozen with it:
 a die of 154.602 x 119.070 um (18,408 um\ :sup:`2`) around a core of 150.282 x 114.750 um, sized for
 54.0% utilization from the first scan netlist. From here an RTL change needs a reason from a
 report, a review or a failing test.
@@ -162,6 +221,7 @@ Not checked here
 Power and IR drop rest on the register files' power views (1.5 mW for a macro read and written
 every cycle, scaled by its activity) and their typical-only timing, so they are estimates. DRC ran
 the flow's deck on 39 of the die's 192 windows, as the command samples them, and does not judge
-the 29,096 markers of rules that stock blocks also break. The kit has no antenna rules, and the
+the markers of rules that stock blocks also break (29,096 in the third run, 28,866 in the
+fourth). The kit has no antenna rules, and the
 configuration freezes nothing, so those checks did not apply. Utilization grew from 54.0% at the
 floorplan to 57.1% in the final layout through the clock trees, port buffers and repair.
