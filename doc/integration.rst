@@ -34,8 +34,8 @@ between its clocks internally, by synchronizers and request and acknowledge hand
 you need no relation between the three clocks. Each clock enters on M5 on the south edge,
 ``clk`` near the middle, and has its own tree inside the block.
 
-The block's timing model assumes the external budgets below, counted from the mean clock
-arrival at the block's clock pin. Your chip timing must keep to them.
+The block's constraints assume the external budgets below, counted from the mean arrival of
+the clock at the block's port registers (see below). Your chip timing must keep to them.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +57,68 @@ arrival at the block's clock pin. Your chip timing must keep to them.
      - 10,000 ps, half the TCK period. ``tap_tdo`` changes on the falling edge of TCK, and
        its delay counts from that edge.
      - ``BUFx4_ASAP7_75t_R``, 10 fF
+
+Clock latency and port timing
+-----------------------------
+
+Each port budget counts from the mean arrival of its clock at the block's port registers, not
+from the clock pin. Balance your clock tree to these insertion delays, from the block's clock
+pin to the mean of its port registers, measured in the fourth whole sign-off run (commit
+0d49572) on the routed block with extracted parasitics. They are the same in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 351
+     - 244
+     - 184
+   * - ``fab_clk``
+     - 353
+     - 242
+     - 178
+   * - ``tap_tck``
+     - 88
+     - 61
+     - 47
+
+Inside the block the worst clock skew is 41 ps, and the port registers of one clock lie within
+5.4 ps of their mean. The window of each port is its budget above at the maximum, and no
+earlier than the clock's mean arrival at the minimum: an input may change at the same edge that
+captures it, as long as it changes no earlier than that arrival, and an output holds until then.
+The block keeps this hold margin at the ports at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - Inputs, worst hold slack
+     - Outputs, worst hold slack
+   * - ``l2_*``
+     - 12.2 ps (``l2_req_wstrb[3]``)
+     - 65.2 ps (``l2_ret_tag[3]``)
+   * - ``axi_*``
+     - 15.4 ps (``axi_rid[0]``)
+     - 64.2 ps (``axi_wdata[59]``)
+   * - ``ahb_*``
+     - 16.7 ps (``ahb_hwdata[2]``)
+     - 62.7 ps (``ahb_hrdata[24]``)
+   * - ``tap_*``
+     - 14.0 ps (``tap_tdi``)
+     - 62.4 ps (``tap_tdo``)
+   * - ``scan_*``, shift mode
+     - 26.1 ps (``scan_in[13]``)
+     - 71.2 ps (``scan_out[7]``)
+
+The slacks include the 8 ps hold uncertainty. Flat timing of a chip reads hold inside a block a
+few picoseconds worse than the block alone, so keep your own input paths at least 10 ps clear of
+the clock's mean arrival, and do not count on the output margins beyond 50 ps.
 
 Resets
 ======
@@ -138,45 +200,221 @@ The AHB-Lite slave on ``fab_clk`` decodes a 4 KB window with ``ahb_haddr[11:0]``
 the interface specification. Reads of core-domain registers take wait states. Read the ID
 register (32'h1D4A_0100) to find the block, and write SLOT_LIMIT only to throttle traffic.
 
+Core-register reads work with ``clk`` at any rate from stopped to 800 MHz. A stopped core clock
+can't answer, so a read of STATUS or a counter holds its wait states until ``clk`` runs again.
+If your fabric times out a stalled transfer, read only ID and SLOT_LIMIT while the core clock is
+gated off. A fabric reset abandons a read in its wait states, and the next core-register read
+waits until the abandoned handshake has ended.
+
 Test
 ====
 
 Scan
 ----
 
+Every flip-flop outside the TAP is a scan flip-flop on one of 16 chains. Each chain runs from
+``scan_in[k]`` to ``scan_out[k]`` and is 574 or 575 flip-flops long, so a load takes 575 shift
+cycles. Chains 5, 6 and 7 pass from ``clk`` flip-flops to ``fab_clk`` flip-flops and back, with
+a lockup latch at each change of clock. The other 13 chains are on ``clk`` alone. The TAP's
+flip-flops, which are on ``tap_tck``, are on no chain.
+
+The chain description (``idmap_scan_chains.txt``) gives each chain's ports, its length in shift
+cycles, its inversion count, its clock segments in shift order and the place of each lockup
+latch. It is written from the stitching order and checked link by link against the final
+netlist, so it also covers the buffers and inverters that timing repair put on the chains. The
+cell order itself is in ``scan_chains.txt``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 15 15 15 55
 
-   * - Port
-     - Use
+   * - Chains
+     - Flip-flops
+     - Lockup latches
+     - Clock segments in shift order
+   * - 0 to 4, 8 to 15
+     - 574 or 575
+     - none
+     - ``clk``
+   * - 5, 6, 7
+     - 574 or 575
+     - 2 each
+     - ``clk``, ``fab_clk``, ``clk``
+
+Inversion
+~~~~~~~~~
+
+The kit's scan flip-flop has only an inverted output, so every flip-flop inverts the bit it
+shifts on. Inverter pairs that timing repair added cancel out. A chain with an odd inversion
+count therefore delivers the complement of the bit you shifted in, and one with an even count
+delivers it unchanged. The description gives the count for each chain. Your pattern tool must
+take the count into account when it maps load and unload data to flip-flop states.
+
+Shift
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Signal
+     - Shift
+     - Notes
    * - ``scan_mode``
-     - High in all test modes. Bypasses the reset synchronizer, opens the clock gates and
-       holds BIST off. Tie it low in function.
+     - 1
+     - Held high through shift and capture. It opens the clock gates, holds BIST off and
+       passes ``rst_n`` straight to the core flip-flops.
    * - ``scan_en``
-     - High to shift.
-   * - ``scan_in[k]``, ``scan_out[k]``
-     - Chain k, for k from 0 to 15.
+     - 1
+     - Selects the scan inputs.
+   * - ``clk``, ``fab_clk``
+     - 100 MHz
+     - Both from one tester source, in phase.
+   * - ``tap_tck``
+     - parked low
+     - The TAP takes no part in scan.
+   * - ``tap_trst_n``
+     - 0
+     - Holds the TAP in Test-Logic-Reset.
+   * - ``rst_n``, ``fab_rst_n``
+     - any
+     - Both resets are synchronous, so they do not disturb shifting.
 
-The 16 chains are balanced to within two flip-flops and stitched by placement. Core and
-fabric flip-flops share chains, with a lockup latch wherever a chain passes from one clock to
-the other. The TAP's flip-flops are on no chain. Shift ``clk`` and ``fab_clk`` at 100 MHz from
-the tester and capture at the functional periods. The chain description gives one line per
-chain: the chain, its scan input and output, and its cells in shift order. Every scan
-flip-flop stores the inverse of its scan input, because the kit's scan flip-flop has only an
-inverted output. The lockup latches neither invert nor add a shift cycle.
+Scan data is launched and captured on the rising edge. Each chain begins and ends on ``clk``
+flip-flops, so ``scan_in`` and ``scan_out`` are timed to ``clk`` in the shift constraints.
+
+A lockup latch takes the clock of the flip-flop in front of it and is transparent while that
+clock is low. It passes the bit on at the falling edge, half a cycle after the launch, so the
+flip-flop behind it on the other clock has half a shift period of hold margin, whatever the
+skew between the two clock trees. The latch neither inverts nor adds a shift cycle.
+
+Capture
+~~~~~~~
+
+For capture, set ``scan_en`` to 0 with ``scan_mode`` still 1, and pulse ``clk`` and ``fab_clk``
+at their functional periods (1.25 ns and 5 ns). The block meets the capture constraints at SS
+with these periods. Paths between ``clk`` and ``fab_clk`` are timed only as asynchronous
+crossings, so pulse one of the two clocks in a capture, or mask the flip-flops that receive a
+crossing. ``scan_en`` must settle before the first capture edge, and it is timed to ``clk``.
+
+The resets are synchronous. In scan mode, ``rst_n`` bypasses the reset synchronizer and acts
+directly on the core flip-flops, and ``fab_rst_n`` acts on the control port's flip-flops as it
+does in function. Hold both high in capture unless a pattern tests the reset paths, in which
+case drive them like any other input. Keep ``tap_trst_n`` low throughout.
 
 TAP and memory BIST
 -------------------
 
-The TAP is IEEE 1149.1 with a 4-bit instruction register. It offers BYPASS (4'b1111 and every
-unused code), MBIST_CTRL (4'b1000) and MBIST_STATUS (4'b1001). It has no boundary scan
-register. It can stay off the chip's boundary chain, or sit in it as a BYPASS segment.
+The TAP is IEEE 1149.1 with a 4-bit instruction register and no boundary scan register.
+Capture-IR loads 4'b0001, and Test-Logic-Reset, from ``tap_trst_n`` or from five TCK edges with
+TMS high, selects BYPASS. Data registers shift least significant bit first. The test-register
+description (``idmap_test_registers.toml``) gives the same content in a form that a tool can
+read: every code, each register's length, reset and capture value, and each status field with
+the macro instance behind it.
 
-To test the 11 macros, shift 1 into MBIST_CTRL and poll MBIST_STATUS until done or busy is
-set. Pass is bit 3, and bits 14 to 4 name a failing macro. Run BIST with ``scan_mode`` low,
-``clk`` at 800 MHz and the L2 idle. Busy means that traffic was in flight and no run took
-place.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 10 45
+
+   * - Instruction
+     - Code
+     - Length
+     - Data register
+   * - MBIST_CTRL
+     - 4'b1000
+     - 1
+     - Captures 0. Update-DR with 1 requests a BIST start.
+   * - MBIST_STATUS
+     - 4'b1001
+     - 16
+     - Captures the BIST status, below.
+   * - BYPASS
+     - 4'b1111 and the 13 unused codes
+     - 1
+     - Captures 0.
+
+All three registers reset to 0 with ``tap_trst_n``. The design has no IDCODE register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - MBIST_STATUS bits
+     - Field
+     - Meaning
+   * - 0
+     - busy
+     - A start was refused because traffic was in flight.
+   * - 1
+     - running
+     - The macros are on their BIST ports.
+   * - 2
+     - done
+     - The last run finished.
+   * - 3
+     - pass
+     - The last run finished with no macro failed.
+   * - 4 to 11
+     - fail
+     - ``u_reorder_buffer.u_rob_0.u_ram`` to ``u_reorder_buffer.u_rob_7.u_ram`` failed.
+   * - 12
+     - fail
+     - ``u_slot_store.u_slot_store.u_ram`` failed.
+   * - 13, 14
+     - fail
+     - ``u_write_staging.u_wstage_0.u_ram`` and ``u_write_staging.u_wstage_1.u_ram`` failed.
+   * - 15
+     - zero
+     - Always 0.
+
+The status fields are reset by ``rst_n``. A Test-Logic-Reset while BIST is idle keeps the last
+results.
+
+Running BIST
+~~~~~~~~~~~~
+
+Run BIST with ``scan_mode`` low, ``clk`` at 800 MHz and the L2 idle. The run tests all 11
+register files together with March C- and takes under a thousand core cycles.
+
+1. Load MBIST_CTRL (4'b1000) into the instruction register.
+2. Shift a 1 into MBIST_CTRL and pass through Update-DR.
+3. Load MBIST_STATUS (4'b1001).
+4. Capture and shift MBIST_STATUS until done or busy reads 1. Polling every 40 TCK cycles or
+   so is enough.
+5. With done set, pass reads 1 when every macro passed. Otherwise the fail bits name the
+   failing macros. Busy means that traffic was in flight and no run took place, so start again
+   once the block is idle.
+
+Do not pass through Test-Logic-Reset while a run is wanted, because it aborts the run. An
+aborted run leaves running, done and pass at 0.
+
+The TAP works with ``clk`` at any rate from stopped to 800 MHz. A start made while ``clk`` is
+stopped waits and runs once ``clk`` runs. A Test-Logic-Reset is held for the core until the core
+acknowledges it, so it aborts a run even if ``clk`` was stopped or slow while it lasted. While
+``clk`` is stopped, MBIST_STATUS shows the last status that the core sent.
+
+Verification
+~~~~~~~~~~~~
+
+The BIST check (``make check-bist``) reads the test-register description and drives the TAP
+from it, on the RTL and on the final netlist. It selects all 16 codes and checks the length and
+capture value of the register behind each one against the description. It then runs BIST once
+with every macro working, and four more times with a coded set of macros forced to read zeros.
+Each macro fails in a different combination of these runs, so every fail bit is matched to its
+macro by instance name. The check prints the status that the TAP read for each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run on the final netlist
+     - Result
+   * - Codes 0000 to 1111 against the description
+     - 16 of 16 as described
+   * - BIST with all macros working
+     - done, pass, 11 of 11 macros pass, after 2 polls
+   * - Four runs with coded macro faults
+     - every fail bit on the macro that the description names
 
 Physical data
 =============
@@ -201,21 +439,140 @@ Physical data
    * - Over the block
      - The block uses all layers from M1 to M9, and chip routing must not cross it.
    * - Supply
-     - One VDD and one VSS, fed from bumps on a 50 um grid at (25 + 50i, 25 + 50j) um from the
-       block's lower-left corner, VDD where i + j is even
+     - One VDD and one VSS on the M9 straps, fed from bumps on a 50 um grid at
+       (25 + 50i, 25 + 50j) um from the block's lower-left corner, VDD where i + j is even
+
+Register-file abstract
+----------------------
+
+The layout was placed, routed and checked with a modified copy of the 128x64 register file's
+abstract, made at build time. The kit's abstract puts the macro's M4 supply bars 24 nm from its
+signal pins, and with it the router left 1,482 markers, 1,445 of them on M4 at those pins. The
+copy trims the supply bars to the span of the macro's obstruction. Its size, signal pins and
+obstructions are unchanged. The hand-off GDS leaves the macros empty, so the real macro's layout
+decides. You must confirm with the macro's owner that the real macro keeps its supply metal on
+M4 clear of the signal pins by at least the span of the obstruction, as the modified abstract
+assumes. The 64x64 register file uses the kit's abstract unchanged.
+
 
 Power and IR drop
 -----------------
 
-The figures here are estimates, because the macros have only abstract views and typical
-timing.
+The figures in this section are estimates. The register files are abstract views with typical
+timing only, and their power is a model that counts 1.5 mW for a macro read and written every
+cycle, scaled by its activity.
 
-The block draws about 25 mW at its peak workload, which is full-rate line reads and writes
-together. The 11 macros account for 6.75 mW of it. The static IR drop limit is 3% per rail at
-1.25 times that workload, which is 2.4% at the workload itself. The block is flat and fed
-straight from its bumps. It takes the whole 2.4% for its grid, from the bump pads to
-the cells. Drop in the package and the bumps is the chip's share. The block's sign-off reports
-give the drop it reaches.
+The block has one VDD and one VSS. You feed them from bumps on a 50 um grid at
+(25 + 50i, 25 + 50j) um from the block's lower-left corner, VDD where i + j is even. On the
+154.602 x 119.070 um die this gives three bumps per rail. Each bump meets the block's M9 straps
+of its rail under its 16 um pad, and the analyses feed each rail at points 2 um apart along
+those straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Bump (um)
+     - Rail
+     - Feed points
+     - Straps under the pad
+   * - (25, 25)
+     - VDD
+     - 18
+     - 2 M9 straps
+   * - (75, 75)
+     - VDD
+     - 18
+     - 2 M9 straps
+   * - (125, 25)
+     - VDD
+     - 18
+     - 2 M9 straps
+   * - (25, 75)
+     - VSS
+     - 27
+     - 3 M9 straps
+   * - (75, 25)
+     - VSS
+     - 18
+     - 2 M9 straps
+   * - (125, 75)
+     - VSS
+     - 18
+     - 2 M9 straps
+
+At its peak workload, full-rate line reads and writes together, the block draws 23.8 mW at the
+typical corner and 0.7 V. That is 33.9 mA, drawn from VDD and returned through VSS. At 1.25
+times the workload it is 29.7 mW, or 42.4 mA a rail.
+
+The static drop limit is 3% of the supply per rail at 1.25 times the workload. The block is flat
+and fed straight from the bumps, so the whole limit is the share of the block's grid. Drop in
+the package and the bumps is your share. The sign-off run checks the drop at the workload
+against 2.4%, and the flow's own analysis of the final layout gives it at both scales.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 12 12 12 12 12
+
+   * - Rail
+     - Analysis
+     - Scale
+     - Current (mA)
+     - Drop (mV)
+     - Drop
+     - Limit
+   * - VDD
+     - sign-off
+     - 1.00
+     - 33.9
+     - 8.03
+     - 1.15%
+     - 2.4%
+   * - VDD
+     - flow
+     - 1.00
+     - 34.0
+     - 7.77
+     - 1.11%
+     - 2.4%
+   * - VDD
+     - flow
+     - 1.25
+     - 42.4
+     - 9.71
+     - 1.39%
+     - 3.0%
+   * - VSS
+     - sign-off
+     - 1.00
+     - 33.9
+     - 9.65
+     - 1.38%
+     - 2.4%
+   * - VSS
+     - flow
+     - 1.00
+     - 34.0
+     - 10.30
+     - 1.47%
+     - 2.4%
+   * - VSS
+     - flow
+     - 1.25
+     - 42.4
+     - 12.90
+     - 1.84%
+     - 3.0%
+
+The flow's analysis (``make ir``) takes the final database with its extracted parasitics and
+the switching activity of the workload simulated on the final netlist, over the same steady
+window that the testbench measures. It then scales every instance's power by 1.25 and solves
+both rails again. At the workload it agrees with the sign-off run to within 0.3 mV on VDD and
+0.7 mV on VSS. The worst VSS point of the sign-off run is the write-staging macro in the
+south-east corner, at (148, 16) um, about 63 um from the nearest VSS bump at (125, 75) um, while
+a VDD bump sits 25 um from it. The figures are from
+the fourth whole sign-off run (commit 0d49572), and the hand-off view ``idmap_ir.txt`` holds
+them with the bump map. ``make handoff-ir`` writes it again after a sign-off run.
 
 Hand-off views
 ==============
@@ -224,7 +581,11 @@ Hand-off views
 ``build/handoff``. ``make handoff-views`` writes the constraints, timing models, abstract and
 netlist alone, each in a session of its own from the final database. The small text views are
 also committed in ``handoff/``, and ``make handoff-refresh`` copies them there from
-``build/handoff``. The sign-off run checks that the committed copies equal the built ones.
+``build/handoff``. The sign-off run checks that the committed copies of the abstract, timing
+models, constraints, chain description and test-register description equal the built ones.
+The IR view is made from the sign-off run's own report, after it, so make only reports a
+difference for it. The GDS, netlist and parasitics are not committed, since make rebuilds them
+exactly, and the release record gives their checksums.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +610,17 @@ also committed in ``handoff/``, and ``make handoff-refresh`` copies them there f
    * - ``idmap.spef``
      - Extracted parasitics of the routed block.
    * - ``scan_chains.txt``
-     - The chain description, as described under Scan.
+     - The cells of each chain in shift order, as the flow stitched them.
+   * - ``idmap_scan_chains.txt``
+     - The chain description: each chain's ports, length, inversion count, clock segments and
+       lockup latches, written from the stitching order and checked link by link against the
+       final netlist (``make handoff-chains``).
+   * - ``idmap_test_registers.toml``
+     - The test-register description, written from the RTL (``make handoff-registers``) and
+       read by the BIST check through the TAP, which builds its scans from it.
+   * - ``idmap_ir.txt``
+     - The IR figures and bump map of Power and IR drop, marked as estimates
+       (``make handoff-ir``, after a sign-off run).
 
 Constraints
 -----------
@@ -313,25 +684,26 @@ planted fault.
 
    * - Target
      - What it compares
-     - Result at commit 2be81b9
+     - Result in the fourth whole sign-off run (commit 0d49572)
    * - ``make check-sdc``
      - Reads each mode's SDC in a fresh timing session against the final netlist. Any message
        after the read, a sourced file or a helper call fails it.
-     - 4 of 4 modes read cleanly, 3 clocks each, in 11 s. Fails on a misspelt port.
+     - 4 of 4 modes read cleanly, 3 clocks each. Fails on a misspelt port.
    * - ``make check-models``
      - Times every port of the routed block (final netlist, its parasitics, the mode's SDC) and
        of each model in a wrapper netlist, with the same port constraints. The setup and hold
        slack of each port must agree, with the model at most 2 ps optimistic and 10 ps
        pessimistic.
-     - 5 models, 8,414 arcs within the tolerance, in 81 s. The largest difference is 5.8 ps
-       at SS, 4.0 ps at TT and 2.7 ps at FF, all on the hold of ``axi_rvalid``, where the
-       model is pessimistic. Fails on a hold arc made 30 ps optimistic.
+     - 5 models, 8,414 arcs within the tolerance. The largest difference is 7.4 ps at SS,
+       5.0 ps at TT and 3.9 ps at FF, with the model on the pessimistic side. Fails on a hold
+       arc made 30 ps optimistic.
    * - ``make check-abstract``
      - Holds the abstract to the final DEF and GDS: size, pin names and count, pin layers,
        edges and shapes, and blocked layers.
      - 154.602 x 119.07 um, 910 pins: 347 on M4 at the west edge, 432 on M4 at the east
        edge, 129 on M5 at the south edge, and VDD and VSS in 42 shapes on M9. M1 to M9 are
-       blocked. Runs in 3 s. Fails on a pin moved to M3.
+       blocked. It first failed in that run, because the GDS was not yet streamed, and passed
+       on the same files once it was. Fails on a pin moved to M3.
 
 In ``make check-models`` the port delays count from the clock ports rather than from the
 reference registers, because a model has no inner pins. Its slacks are therefore not the
@@ -343,3 +715,23 @@ drop per rail from the block's sign-off run at the peak workload, and they are e
 
 A chip-level DRC or LVS must read the kit's macro views as well, because the GDS leaves the
 macros empty.
+
+Open items
+==========
+
+* The block is not signed off. The sign-off command ends with SIGNOFF OPEN, because the bench
+  catches 23 of 30 drawn mutants against 26 asked. Every other check passed. The seven
+  survivors and why no test at the ports sees them are in the verification plan (Mutants and
+  coverage).
+* The register files' layout rests on the modified 128x64 abstract described under
+  Register-file abstract. Confirm the supply clearance with the macro's owner.
+* Power and IR drop are estimates, because the macros are abstract views with typical-only
+  timing and a power model.
+* No timing model is delivered for capture or BIST. Time those modes on the netlist and
+  parasitics with their SDC. Apply your OCV derate to the models' delay arcs.
+* The clock crossings are checked in zero-delay simulation and by the sign-off command's
+  crossing check. Metastability is argued, not simulated. A read request cleared while both
+  resets are asserted with ``clk`` slow relies on the core reset lasting at least four
+  ``clk`` cycles.
+* A core-register read holds its wait states while ``clk`` is stopped, and the BIST hold
+  before a run has no time-out. Both rely on the core clock running and the intake emptying.

@@ -277,12 +277,14 @@ around starts, across TRST and in status scans (the ``tck`` run) caught none.
 A fourth round closed three gaps in the bench itself: the core clock stopped or slower than TCK
 and ``fab_clk`` (``tck`` and ``registers``), a register file failing BIST (``registers``, with
 ``+stuck_macro``), and ``l2_req_ready`` checked at every edge of a BIST start (``mbist``). The
-first of these found two faults in the design, both fixed (runs/crossings_slow_clock.rst), and
+first of these found two faults in the design, both fixed (the run record of the crossing
+faults with a slow core clock), and
 the fixes changed the draw. The last catches the intake-empty mutant of the third round
 (``request_intake.sv`` 294). The sign-off command's configuration now gives its tools four
 times their default time-outs (``patience``), but the bounded proofs and the spread analysis
-behind a survivor ran with the same CPU limits as before (20 s and 17 s), and the mutant check
-took 561 s against 331 s. No survivor was decided by the longer time-out.
+behind a survivor ran with the same CPU limits as before (20 s and 17 s). The mutant check took
+2,168 s in the fourth whole sign-off run against 1,369 s in the third, with the other checks
+running beside it. No survivor was decided by the longer time-out.
 
 The figure is 23 of 30 over all modules (26 asked) and 20 of 20 in control logic, so the bar
 is missed and the item stands on the pending list. The seven survivors, by reasoning on the RTL

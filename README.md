@@ -15,42 +15,45 @@ committed beside it.
 
 ## Targets and results
 
-The figures come from the third whole sign-off run, on a fresh clone of commit c806092 built by
+The figures come from the fourth whole sign-off run, on a fresh clone of commit 0d49572 built by
 `make signoff` from synthesis to GDS ([runs/signoff_whole.rst](runs/signoff_whole.rst)). The RTL
-is frozen at b8f8a85 and has not changed since. The design is **not signed off**: the sign-off
-command ends with SIGNOFF OPEN, because the mutant score is below its bar (22 of 30 against 26,
-after three rounds of tests; the eight survivors and why no test at the ports sees them are in
+changed twice after its freeze at b8f8a85, for two clock-crossing faults that bench tests with a
+stopped or slow core clock found ([runs/crossings_slow_clock.rst](runs/crossings_slow_clock.rst)).
+The design is **not signed off**: the sign-off command ends with SIGNOFF OPEN, 29 checks passed,
+because the mutant score is below its bar (23 of 30 against 26, after four rounds of tests; the
+seven survivors and why no test at the ports sees them are in
 [doc/verification.rst](doc/verification.rst)).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 800 MHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +82.0 ps worst slack over all modes (capture, SS) |
-| Hold, SS and FF | 8 ps uncertainty | +12.0 ps worst slack (FF, every mode) |
+| Core clock, setup | 800 MHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +84.0 ps worst slack over all modes (capture, SS) |
+| Hold, SS and FF | 8 ps uncertainty | +12.2 ps worst slack (FF, every mode) |
 | Other clocks | fabric 200 MHz, TCK 50 MHz, scan shift 100 MHz | met, 84 of 84 slack items in func, shift, capture and mbist |
-| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 12 ps |
-| Vt mix | SLVT at most 25% of instances | 0.2% of the final netlist's instances |
-| Outline | 1.3 wide by 1 tall, 54% utilization | 154.602 x 119.070 um (1.298), 54.0% at the floorplan, 57.1% in the final layout |
+| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 5.4 ps |
+| Vt mix | SLVT at most 25% of instances | 0.7% of the placed netlist's instances |
+| Outline | 1.3 wide by 1 tall, 54% utilization | 154.602 x 119.070 um (1.298), 18,408 um2 (goal at most 18,409), 54.0% at the floorplan, 57.2% in the final layout |
 | Layers | signals on M1 to M7, supply on M8 and M9 | routing check passed, 0 router markers |
-| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.61% (VSS), an estimate |
+| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.38% (VSS) at the workload in sign-off, 1.84% at 1.25 times in the flow's analysis, estimates |
 | Throughput, sustained run | 0.99 beats per cycle each way | 1.000 read, 1.000 write |
 | Request to AR/AW | at most 4 cycles | 4 |
 | Last R beat to first return beat | at most 6 cycles | 5 |
-| Size | about 48,000 cells, an estimate | 39,411 synthesized at `SLOTS` = 128, the largest allowed; 45,123 in the final layout |
+| Size | about 48,000 cells, an estimate | 39,390 synthesized at `SLOTS` = 128, the largest allowed; 45,352 in the final layout |
 | Scan | 16 chains within 2 flops, lockups where a chain changes clock | 574 to 575 flops, 6 lockup latches; every chain shifts in simulation of the final netlist |
-| Memory BIST | all 11 macros at speed through the TAP | passes on the final netlist; March C- order checked at each macro's pins in the own monitor check |
+| Memory BIST | all 11 macros at speed through the TAP | passes on the final netlist, each fail bit matched to its macro; March C- order checked at each macro's pins in the own monitor check |
 | DRC and LVS | no marker beyond a stock block's | 0 DRC markers, LVS 7 of 7 |
-| Power, sustained run | (no limit) | 23.7 mW, an estimate |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.6% of branches |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 22 of 30 (open), 20 of 20 |
+| Power, sustained run | (no limit) | 23.8 mW, an estimate |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 23 of 30 (open), 20 of 20 |
 
 Power and IR drop rest on the register files' abstract and typical-only views, so they are
 estimates. What is open stands in [signoff/pending](signoff/pending). Known weaknesses:
 
 - The mutant bar (above) is missed; two of the survivors show only at the register files' pins,
   which the sign-off bench may not watch, and the own monitor check (`make check-monitors`)
-  catches both.
-- No test of the sign-off bench sees a macro fail BIST (the wrappers' fail flags are the only
-  uncovered lines); the own BIST check does, on a planted stuck bit.
+  catches both. Four times the sign-off command's default time-outs (`patience`) decided none of
+  the seven, since the proofs' CPU limits did not change with it.
+- The clock crossings are checked in zero-delay simulation with the core clock stopped, slow and
+  at speed; metastability is argued, not simulated.
 - An ECO round's sign-off (`make eco-signoff`) leaves out the bench, gate-level simulation, power,
   IR drop and clock checks; no ECO was needed, so the hand-off is the routed layout itself.
 - The layout uses a build-time copy of the 128x64 register file's abstract with its M4 supply
@@ -58,10 +61,12 @@ estimates. What is open stands in [signoff/pending](signoff/pending). Known weak
   signal pins and gave 1,482 router markers ([runs/macro_abstract.rst](runs/macro_abstract.rst)).
   Size, signal pins and obstructions are unchanged. A chip team must confirm with the macro's
   owner that the real macro keeps that clearance.
-- Synthesis puts a tie cell on each constant macro pin (649 tie cells).
+- No timing model is written for capture or BIST, and the models' delay arcs carry no OCV derate.
+- Synthesis puts a tie cell on each constant macro pin, which could be shared.
 - The protocol models run at reduced sizes (three and two requests in flight) and leave out error
   responses, resets and four-beat lines.
-- The BIST hold before a run has no time-out; it relies on the intake emptying.
+- The BIST hold before a run has no time-out, and a core-register read waits while the core clock
+  is stopped; both rely on the core clock running.
 
 ## Using it
 
@@ -73,8 +78,11 @@ It runs the testbench, coverage and mutants on the RTL, the flow through placeme
 stitched, the equivalence proof of the placed netlist against the RTL, the early sign-off of the
 placed design and the floorplan and scan check. `make signoff` rebuilds the layout from a clean
 checkout to GDS and runs the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` rewrites
-runs/signoff.csv). `make handoff` collects the hand-off views (GDS, abstract, timing models at three
-corners, netlist, parasitics, constraints and scan chains) in build/handoff. `make eco` runs the ECO
+runs/signoff.csv). `make handoff` builds the hand-off views in build/handoff: GDS, netlist,
+parasitics, abstract, timing models (function at SS, TT and FF, scan shift at SS and FF), one
+self-contained SDC a mode, the chain and test-register descriptions and the IR figures. The
+small text views are committed in handoff/ and checked by `make check-handoff` and by the
+sign-off command ([doc/integration.rst](doc/integration.rst), Hand-off views). `make eco` runs the ECO
 stage on the routed database, `make eco-signoff` judges its result against the routed layout it
 started from ([runs/eco.rst](runs/eco.rst)), and `make model` runs the protocol models.
 
@@ -106,4 +114,5 @@ need Debian's `rumur`.
 | scripts/ | the project's own checks and their testbenches |
 | signoff/ | the sign-off configurations (routed layout, ECO round, and the settings they share), the locked limits and the open items |
 | tests/ | planted faults that show each own check failing |
+| handoff/ | the committed text views of the hand-off, each naming its generator |
 | runs/ | the runs table, run records and the layout picture |
