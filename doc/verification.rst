@@ -225,9 +225,11 @@ fail once on a planted fault, which the sign-off configuration records.
        routed netlist.
      - TDO without TRST
    * - BIST through the TAP (``make check-bist``)
-     - An IR scan, a BIST start and the status read back on all 11 macros, on the RTL and the
-       final routed netlist.
-     - A stuck macro bit
+     - Reads the test-register description and builds its scans from it: every instruction
+       code against its register's length and capture value, a clean BIST run on all 11
+       macros, and four runs with coded sets of macros reading zeros, so that each fail bit is
+       matched to its macro. On the RTL and the final routed netlist.
+     - A stuck macro bit; a wrong status code in the description; two fail bits swapped
    * - Scan shift (``make check-scan``)
      - A pattern shifted through every chain of the final routed netlist, in the order of the chain
        description, comes out intact.
@@ -243,6 +245,22 @@ fail once on a planted fault, which the sign-off configuration records.
      - Utilization, keep-outs, pin sides, macro orientation, chain balance and routing layers
        of the placed design.
      - A turned reorder-buffer macro
+   * - Chain description (``make handoff-chains``)
+     - Each link of each chain, as the description gives it, exists in the final netlist
+       through any buffers and inverters, with the clock of each flip-flop traced to its port.
+     - Two chain links crossed
+   * - Hand-off constraints (``make check-sdc``)
+     - Each mode's self-contained SDC reads back in a fresh timing session against the final
+       netlist without a message.
+     - A misspelt port
+   * - Timing models (``make check-models``)
+     - Each model's port setup and hold against the routed block's own timing at its corner,
+       within 2 ps optimistic and 10 ps pessimistic.
+     - A hold arc made 30 ps optimistic
+   * - Abstract (``make check-abstract``)
+     - Size, pins, pin layers and edges, and blocked layers of the abstract against the final
+       DEF and GDS.
+     - A pin moved to M3
 
 Sign-off
 ========
