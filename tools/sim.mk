@@ -77,6 +77,7 @@ check-scan: $(SIM_DIR)/scan/final.log
 # The testbench with a monitor bound to each register file, on the RTL: March C- order in BIST
 # runs, and both port clocks of every register file running in scan mode. A run passes when its
 # last bench line is BENCH PASS and no BENCH FAIL was printed; a crash or a missing line fails.
+# The loop is not echoed, so that its text is never taken for a verdict.
 MONITOR_RUNS := mbist tck resets
 MONITOR_BENCH := model/idmap_ref.sv tb/idmap_bench_pkg.sv tb/axi_slave.sv tb/l2_driver.sv \
   tb/ahb_master.sv tb/tap_driver.sv tb/macro_monitor.sv tb/idmap_tb.sv
@@ -84,8 +85,9 @@ MONITOR_BENCH := model/idmap_ref.sv tb/idmap_bench_pkg.sv tb/axi_slave.sv tb/l2_
 $(SIM_DIR)/monitors/rtl.log: $(call stamp,monitors-rtl,$(MONITOR_BENCH) $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION))
 	@mkdir -p $(@D)
 	rm -f $@.new
-	failed=0; \
+	@failed=0; \
 	for run in $(MONITOR_RUNS); do \
+	  echo "monitors: $$run with a monitor on each register file"; \
 	  poppy sim --top idmap_tb --timescale 1ns/1ps --seed 1 -Itb $(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS) \
 	    $(MONITOR_BENCH) +test=$$run +monitors +period_ns=1.25 > $(@D)/$$run.log 2>&1 || true; \
 	  last=$$(grep '^BENCH' $(@D)/$$run.log | tail -n 1); \
