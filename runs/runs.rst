@@ -25,6 +25,7 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`layout_timing`, 4th    routed            +82.0     0    +12.0  --        0        --
 :doc:`signoff_whole`, 3rd    whole sign-off    +82.0     0    +12.0  --        0        6,770
 :doc:`signoff_whole`, 4th    whole sign-off    +84.0     0    +12.2  --        0        6,783
+:doc:`release_1.0`          release build     +84.0     0    +12.2  --        0        6,783
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off

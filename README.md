@@ -13,13 +13,37 @@ BIST of all eleven macros. The block is built flat in ASAP7 for 800 MHz, with fu
 The routed layout, signal wires on M2 to M7 ([runs/idmap_routed.png](runs/idmap_routed.png)), is
 committed beside it.
 
+## Release 1.0
+
+Version 1.0 is commit f61c046, tagged `v1.0`. A clean checkout of it, built and judged by
+`make signoff` alone in 50 minutes, passed all twelve steps: the layout to GDS, equivalence, the
+floorplan and scan targets, the four-state reset run, BIST through the TAP and the scan shift on
+the routed netlist, the register-file monitors, the hand-off views and their checks, the
+sign-off command and the IR figures ([runs/release_1.0.rst](runs/release_1.0.rst)).
+
+- Closed: timing in every mode at SS, TT and FF, clocks, electrical rules, placement, routing,
+  the power grid, IR drop, DRC, LVS, equivalence, crossings, the testbench on the RTL and both
+  netlists, coverage, the planted faults and the record. Exit criterion 2 holds on the release
+  build: every chain shifts and BIST passes on all eleven macros in simulation of the routed
+  netlist through the TAP. The hand-off views of exit criterion 3 are delivered and checked.
+- Open: the mutant score, 23 of 30 against 26. The sign-off command therefore ends with SIGNOFF
+  OPEN, 30 checks passed, and `signoff run signoff/idmap.toml --release`, where nothing may stay
+  open, ends with "SIGNOFF FAIL idmap (not signed off): 30 passed; failed: mutants". The block is
+  **not signed off**, and the item stands in [signoff/pending](signoff/pending).
+- Estimates: power and IR drop, since the macros are abstract views with typical-only timing.
+
+The release record lists every check's line, the own checks' summaries, the status that the
+TAP read for each macro and the checksums of the GDS, netlist and parasitics.
+
 ## Targets and results
 
-The figures come from the fourth whole sign-off run, on a fresh clone of commit 0d49572 built by
-`make signoff` from synthesis to GDS ([runs/signoff_whole.rst](runs/signoff_whole.rst)). The RTL
+The figures come from the release build of commit f61c046
+([runs/release_1.0.rst](runs/release_1.0.rst)). All 143 figures of its sign-off report equal
+those of the fourth whole sign-off run, on a fresh clone of commit 0d49572
+([runs/signoff_whole.rst](runs/signoff_whole.rst)), except the bench's simulation time. The RTL
 changed twice after its freeze at b8f8a85, for two clock-crossing faults that bench tests with a
 stopped or slow core clock found ([runs/crossings_slow_clock.rst](runs/crossings_slow_clock.rst)).
-The design is **not signed off**: the sign-off command ends with SIGNOFF OPEN, 29 checks passed,
+The design is **not signed off**: the sign-off command ends with SIGNOFF OPEN, 30 checks passed,
 because the mutant score is below its bar (23 of 30 against 26, after four rounds of tests; the
 seven survivors and why no test at the ports sees them are in
 [doc/verification.rst](doc/verification.rst)).
