@@ -1,11 +1,7 @@
 # Placement and repair
 
 # Clocks
-create_clock -name clk -period 1250 [get_ports clk]
-create_clock -name fab_clk -period 5000 [get_ports fab_clk]
-create_clock -name tap_tck -period 20000 [get_ports tap_tck]
-set_clock_uncertainty -setup 38 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+source [file join [file dirname [info script]] idmap_clocks.sdc]
 
 source [file join [file dirname [info script]] idmap_common.sdc]
 source [file join [file dirname [info script]] idmap_ports.sdc]
@@ -18,18 +14,18 @@ source [file join [file dirname [info script]] idmap_ports.sdc]
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max 0 $test_controls
 set_input_delay {*}$core -min 0 $test_controls
-set_input_delay {*}$core -max 625 [get_ports rst_n]
+set_input_delay {*}$core -max $core_half_period [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Clock crossings
 # Each crossing is bounded as in the functional modes. The core and fabric clocks keep their
 # hold check here, unlike in those modes: the tester shifts both from one source, shift mode
 # times their crossings for hold, and hold repair then covers them with the flow's margin.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
 # No hold between unrelated clocks
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
 # No hold between unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]

@@ -1,11 +1,7 @@
 # Memory BIST mode
 
 # Clocks
-create_clock -name clk -period 1250 [get_ports clk]
-create_clock -name fab_clk -period 5000 [get_ports fab_clk]
-create_clock -name tap_tck -period 20000 [get_ports tap_tck]
-set_clock_uncertainty -setup 38 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+source [file join [file dirname [info script]] idmap_clocks.sdc]
 
 # Test controls
 # BIST is started through the TAP with scan off, so scan_en is low
@@ -21,7 +17,7 @@ source [file join [file dirname [info script]] idmap_ports.sdc]
 
 # Core reset
 # rst_n is asynchronous here and reaches only the first stage of the reset synchronizer
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
 

@@ -48,12 +48,12 @@ set_output_delay {*}$test -clock_fall -min 0 [get_ports tap_tdo]
 # Scan data
 source [file join [file dirname [info script]] idmap_scan.sdc]
 if {[llength $core_scan_inputs]} {
-  set_input_delay {*}$core -max 625 $core_scan_inputs
+  set_input_delay {*}$core -max $core_half_period $core_scan_inputs
   set_input_delay {*}$core -min 0 $core_scan_inputs
 }
 if {[llength $fabric_scan_inputs]} {
   set_input_delay {*}$fabric -max 2500 $fabric_scan_inputs
   set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
 }
-set_output_delay {*}$core -max 625 [get_ports scan_out*]
+set_output_delay {*}$core -max $core_half_period [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
