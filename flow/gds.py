@@ -29,5 +29,10 @@ layout.read(source, options)
 top = layout.top_cell()
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index())
 print(f"gds: top cell {top.name}, {layout.cells()} cells, empty: {', '.join(empty) or 'none'}")
-layout.write(target)
+
+# Write no dates, so that two builds of one commit give the same stream
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(target, save_options)
 print(f"gds: wrote {target}")
