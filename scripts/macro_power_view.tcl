@@ -3,15 +3,24 @@
 
 # The kit's abstract view charges about 4.3 mW at 800 MHz through its clock pins, plus leakage
 # and pin energy. Power and IR drop count each macro at 1.5 mW when both ports are clocked every
-# cycle, so this copy keeps the timing and puts all of that power on the two clock pins.
-set frequency 800e6
-set macro_mw 1.5
+# cycle at 800 MHz, so this copy keeps the timing and puts that energy on the two clock pins. The
+# energy of an access stays the same in every speed grade, so the power follows the clock.
+set specified_frequency 800e6
+set specified_mw 1.5
 
-lassign $argv source target
+lassign $argv source target period_ps
+if {![string is double -strict $period_ps] || $period_ps <= 0} {
+  puts "macro_power_view: FAIL no core clock period given"
+  exit 1
+}
+set frequency [expr {1e12 / $period_ps}]
 puts "macro_power_view: $source -> $target"
 
 # Energy of one clock edge in pJ (pF and V): two pins, a rise and a fall on each every cycle
-set edge_pj [expr {$macro_mw * 1e-3 / $frequency / 4 * 1e12}]
+set edge_pj [expr {$specified_mw * 1e-3 / $specified_frequency / 4 * 1e12}]
+set macro_mw [expr {$edge_pj * 4 * $frequency * 1e-9}]
+puts [format "macro_power_view: core clock period %.3f ns, %.3f mW when both ports are clocked every cycle" \
+  [expr {$period_ps / 1000.0}] $macro_mw]
 set clock_pins {rclk wclk}
 
 set input [open $source]

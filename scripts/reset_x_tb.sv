@@ -83,7 +83,19 @@ module reset_x_tb;
   idmap dut (.*);
 
   // Clocks; TCK stays at 0 and TRST low for the whole run
-  always #0.625 clk = ~clk;
+  // The core period is the speed grade's, from +period_ns
+  real period_ns = 0.0;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      $error("reset_x: FAIL no core clock period given (+period_ns)");
+      $finish;
+    end
+    $display("reset_x: core clock period %0.3f ns", period_ns);
+  end
+  always begin
+    wait (period_ns > 0.0);
+    #(period_ns / 2.0) clk = ~clk;
+  end
   always #2.5 fab_clk = ~fab_clk;
 
   int errors = 0;

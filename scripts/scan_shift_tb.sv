@@ -103,6 +103,7 @@ module scan_shift_tb;
   end
 
   initial begin
+    $display("scan_shift: shift clock period 10.000 ns on clk and fab_clk");
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
         $error("scan_shift: FAIL no +length%0d given", chain);
