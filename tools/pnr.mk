@@ -7,8 +7,8 @@ GLOBAL_DB := $(FLOW_DIR)/2_global.odb
 PLACE_DB := $(FLOW_DIR)/3_place.odb
 CTS_DB := $(FLOW_DIR)/4_cts.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
-LAYOUT_PICTURE := runs/idmap_placed.png
-ROUTED_PICTURE := runs/idmap_routed.png
+LAYOUT_PICTURE := runs/$(GRADE)_placed.png
+ROUTED_PICTURE := runs/$(GRADE)_routed.png
 
 # Progress lines that the flow prints, shown after each stage
 FLOW_PROGRESS := ^(Outline|Macros|Pins|Scan|Clocks|Utilization|Flavours|Saved|worst slack|tns|.*setup skew|.*Number of violations =)
@@ -37,7 +37,7 @@ ROUTE_INPUTS := $(BUILD)/stamps/cts.sha flow/route.tcl
 GDS_INPUTS := $(BUILD)/stamps/route.sha flow/gds.py
 
 $(FLOORPLAN_DB) $(FLOW_DIR)/1_floorplan.def &: \
-    $(SYNTH_NETLIST) $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
+    $(SYNTH_NETLIST) $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	$(call run_stage,floorplan,1_floorplan)
 
 $(GLOBAL_DB) $(SCAN_CHAINS) &: $(FLOORPLAN_DB) $(call stamp,global,$(GLOBAL_INPUTS))
@@ -98,7 +98,7 @@ define run_view
 	@grep '^Views' $(HANDOFF_DIR)/$(2)_$(3).log
 endef
 
-$(HANDOFF_DIR)/idmap_%.sdc: $(FINAL_DB) $(CONSTRAINTS) flow/views_sdc.tcl
+$(HANDOFF_DIR)/idmap_%.sdc: $(FINAL_DB) $(CONSTRAINTS) $(DESIGN) flow/views_sdc.tcl
 	$(call run_view,VIEW_MODE=$*,views_sdc,$*)
 
 $(HANDOFF_DIR)/idmap_func_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/idmap_func.sdc flow/views.tcl
@@ -122,9 +122,9 @@ handoff: handoff-views $(FINAL_GDS) $(SCAN_CHAINS)
 HANDOFF_TEXT := $(HANDOFF_ABSTRACT) $(HANDOFF_MODELS) $(HANDOFF_SDCS) \
   $(HANDOFF_DIR)/idmap_scan_chains.txt $(HANDOFF_DIR)/idmap_test_registers.toml
 handoff-refresh: $(HANDOFF_TEXT)
-	@mkdir -p handoff
-	cp $(HANDOFF_TEXT) handoff/
-	@! grep -l -i -E 'gatesyn|laypnr|poppy|eqcheck' $(addprefix handoff/,$(notdir $(HANDOFF_TEXT))) \
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_TEXT) $(HANDOFF_COMMITTED)/
+	@! grep -l -i -E 'gatesyn|laypnr|poppy|eqcheck' $(addprefix $(HANDOFF_COMMITTED)/,$(notdir $(HANDOFF_TEXT))) \
 	  || { echo "handoff-refresh: a view names its tool"; exit 1; }
 
 # Own checks of the views as they stand in the hand-off folder; none is built here, so that a
@@ -169,22 +169,22 @@ ir: $(IR_DIR)/ir.log
 
 # Chain, test-register and IR descriptions for the hand-off, each also committed in handoff/. The
 # test-register description must equal the committed one, which the BIST check reads.
-SIGNOFF_REPORT := $(BUILD)/signoff/$(TOP)/report.json
+SIGNOFF_REPORT := $(BUILD)/signoff/whole/report.json
 
 $(HANDOFF_DIR)/idmap_scan_chains.txt: $(SCAN_CHAINS) $(FINAL_DEF) scripts/chain_description.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/chain_description.tcl $(SCAN_CHAINS) $(FLOW_DIR)/6_final.v $@
-	@cmp -s $@ handoff/$(@F) || echo "handoff-test: $@ differs from the committed handoff/$(@F)"
+	@cmp -s $@ $(HANDOFF_COMMITTED)/$(@F) || echo "handoff-test: $@ differs from the committed $(HANDOFF_COMMITTED)/$(@F)"
 
 $(HANDOFF_DIR)/idmap_test_registers.toml: $(RTL_FILES) scripts/test_registers.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/test_registers.tcl rtl $@
-	@cmp -s $@ handoff/$(@F) || { echo "handoff-test: FAIL $@ differs from the committed handoff/$(@F)"; exit 1; }
+	@cmp -s $@ $(HANDOFF_COMMITTED)/$(@F) || { echo "handoff-test: FAIL $@ differs from the committed $(HANDOFF_COMMITTED)/$(@F)"; exit 1; }
 
 $(HANDOFF_DIR)/idmap_ir.txt: $(IR_DIR)/ir.log $(IR_DIR)/bump_sources.toml $(wildcard $(SIGNOFF_REPORT)) scripts/ir_figures.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/ir_figures.tcl $(IR_DIR)/ir.log $(IR_DIR)/bumps.log $(IR_DIR)/workload.log $(SIGNOFF_REPORT) $@
-	@cmp -s $@ handoff/$(@F) || echo "handoff-ir: $@ differs from the committed handoff/$(@F)"
+	@cmp -s $@ $(HANDOFF_COMMITTED)/$(@F) || echo "handoff-ir: $@ differs from the committed $(HANDOFF_COMMITTED)/$(@F)"
 
 handoff-chains: $(HANDOFF_DIR)/idmap_scan_chains.txt
 

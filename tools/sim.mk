@@ -20,19 +20,19 @@ FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 $(FINAL_NETLIST): $(FINAL_DEF)
 
 # Known control outputs after reset with TCK parked, on the RTL and on both netlists
-reset_x_run = poppy sim --top reset_x_tb --seed 1 -nospecify scripts/reset_x_tb.sv $(1) 2>&1 | tee $(2)
+reset_x_run = poppy sim --top reset_x_tb --seed 1 -nospecify scripts/reset_x_tb.sv $(1) +period_ns=$(CLOCK_PERIOD_NS) 2>&1 | tee $(2)
 
-$(SIM_DIR)/reset_x/rtl.log: $(call stamp,reset-x-rtl,scripts/reset_x_tb.sv $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/reset_x/rtl.log: $(call stamp,reset-x-rtl,scripts/reset_x_tb.sv $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	$(call reset_x_run,$(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS),$@.new)
 	mv $@.new $@
 
-$(SIM_DIR)/reset_x/synth.log: $(SIM_DIR)/cells/flavours.v $(call stamp,reset-x-synth,scripts/reset_x_tb.sv $(SYNTH_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/reset_x/synth.log: $(SIM_DIR)/cells/flavours.v $(call stamp,reset-x-synth,scripts/reset_x_tb.sv $(SYNTH_NETLIST) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	$(call reset_x_run,$(SYNTH_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v,$@.new)
 	mv $@.new $@
 
-$(SIM_DIR)/reset_x/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,reset-x-final,scripts/reset_x_tb.sv $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/reset_x/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,reset-x-final,scripts/reset_x_tb.sv $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	$(call reset_x_run,$(FINAL_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v,$@.new)
 	mv $@.new $@
@@ -42,20 +42,20 @@ check-reset-x: $(SIM_DIR)/reset_x/rtl.log $(SIM_DIR)/reset_x/final.log
 
 # Memory BIST started and read through the TAP, on the RTL and on both netlists, with the IR and
 # DR scans and the status fields taken from the hand-off's test-register description
-TEST_REGISTERS := handoff/idmap_test_registers.toml
-bist_run = poppy sim --top bist_tap_tb --seed 1 -nospecify scripts/bist_tap_tb.sv $(1) +registers=$(TEST_REGISTERS) 2>&1 | tee $(2)
+TEST_REGISTERS := $(HANDOFF_COMMITTED)/idmap_test_registers.toml
+bist_run = poppy sim --top bist_tap_tb --seed 1 -nospecify scripts/bist_tap_tb.sv $(1) +registers=$(TEST_REGISTERS) +period_ns=$(CLOCK_PERIOD_NS) 2>&1 | tee $(2)
 
-$(SIM_DIR)/bist/rtl.log: $(call stamp,bist-rtl,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/bist/rtl.log: $(call stamp,bist-rtl,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	$(call bist_run,$(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS),$@.new)
 	mv $@.new $@
 
-$(SIM_DIR)/bist/synth.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-synth,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(SYNTH_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/bist/synth.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-synth,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(SYNTH_NETLIST) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	$(call bist_run,$(SYNTH_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v,$@.new)
 	mv $@.new $@
 
-$(SIM_DIR)/bist/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-final,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/bist/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-final,scripts/bist_tap_tb.sv $(TEST_REGISTERS) $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	$(call bist_run,$(FINAL_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v,$@.new)
 	mv $@.new $@
@@ -64,7 +64,7 @@ $(SIM_DIR)/bist/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,bist-final,s
 check-bist: $(SIM_DIR)/bist/rtl.log $(SIM_DIR)/bist/final.log
 
 # Scan shift through every chain of the routed netlist
-$(SIM_DIR)/scan/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,scan-final,scripts/scan_shift_tb.sv scripts/scan_lengths.tcl $(FINAL_NETLIST) $(SCAN_CHAINS) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/scan/final.log: $(SIM_DIR)/cells/flavours.v $(call stamp,scan-final,scripts/scan_shift_tb.sv scripts/scan_lengths.tcl $(FINAL_NETLIST) $(SCAN_CHAINS) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	tclsh scripts/scan_lengths.tcl $(SCAN_CHAINS) $(@D)/lengths.f
 	poppy sim --top scan_shift_tb --seed 1 -nospecify -f $(@D)/lengths.f scripts/scan_shift_tb.sv \
@@ -82,14 +82,14 @@ MONITOR_RUNS := mbist tck resets
 MONITOR_BENCH := model/idmap_ref.sv tb/idmap_bench_pkg.sv tb/axi_slave.sv tb/l2_driver.sv \
   tb/ahb_master.sv tb/tap_driver.sv tb/macro_monitor.sv tb/idmap_tb.sv
 
-$(SIM_DIR)/monitors/rtl.log: $(call stamp,monitors-rtl,$(MONITOR_BENCH) $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION))
+$(SIM_DIR)/monitors/rtl.log: $(call stamp,monitors-rtl,$(MONITOR_BENCH) $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	rm -f $@.new
 	@failed=0; \
 	for run in $(MONITOR_RUNS); do \
 	  echo "monitors: $$run with a monitor on each register file"; \
 	  poppy sim --top idmap_tb --timescale 1ns/1ps --seed 1 -Itb $(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS) \
-	    $(MONITOR_BENCH) +test=$$run +monitors +period_ns=1.25 > $(@D)/$$run.log 2>&1 || true; \
+	    $(MONITOR_BENCH) +test=$$run +monitors +period_ns=$(CLOCK_PERIOD_NS) > $(@D)/$$run.log 2>&1 || true; \
 	  last=$$(grep '^BENCH' $(@D)/$$run.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(@D)/$$run.log; then \
 	    echo "monitors: PASS $$run" | tee -a $@.new; \
@@ -111,12 +111,12 @@ WORKLOAD_BENCH := model/idmap_ref.sv tb/idmap_bench_pkg.sv tb/axi_slave.sv tb/l2
 WORKLOAD_THREADS := 4
 
 $(IR_DIR)/workload.vcd $(IR_DIR)/workload.log &: $(SIM_DIR)/cells/flavours.v \
-    $(call stamp,workload-final,$(WORKLOAD_BENCH) $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION))
+    $(call stamp,workload-final,$(WORKLOAD_BENCH) $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(IR_DIR)
 	@echo "poppy: workload on the final netlist"
 	@poppy sim --top idmap_tb --timescale 1ns/1ps --seed 1 --threads $(WORKLOAD_THREADS) -Itb -nospecify \
 	  $(FINAL_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v $(WORKLOAD_BENCH) +test=workload \
-	  +period_ns=1.25 -vcd $(IR_DIR)/workload.vcd > $(IR_DIR)/workload.log 2>&1 \
+	  +period_ns=$(CLOCK_PERIOD_NS) -vcd $(IR_DIR)/workload.vcd > $(IR_DIR)/workload.log 2>&1 \
 	  || { tail -20 $(IR_DIR)/workload.log; echo "poppy: workload failed, see $(IR_DIR)/workload.log"; exit 1; }
 	@grep -E '^(FIGURE|BENCH)' $(IR_DIR)/workload.log
 	@grep -q '^BENCH PASS' $(IR_DIR)/workload.log
