@@ -6,7 +6,26 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 TOP := idmap
-BUILD := build
+
+# Speed grade: idmap at 800 MHz, idmap_1g at 1 GHz. Each grade has its own design description,
+# sign-off configuration, build folder and committed hand-off views. The core clock period of
+# every constraint, simulation and power view is the one that the grade's description gives.
+GRADE := idmap
+GRADES := idmap idmap_1g
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not '$(GRADE)')
+endif
+DESIGN_idmap := design.json
+DESIGN_idmap_1g := design_1g.json
+DESIGN := $(DESIGN_$(GRADE))
+CLOCK_PERIOD_NS := $(shell /usr/bin/python3 -c 'import json, sys; \
+  print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"))' $(DESIGN))
+ifeq ($(CLOCK_PERIOD_NS),)
+$(error no core clock period in $(DESIGN))
+endif
+export CLOCK_PERIOD_PS := $(shell /usr/bin/python3 -c 'import sys; print(round(float(sys.argv[1]) * 1000))' $(CLOCK_PERIOD_NS))
+BUILD := build/$(GRADE)
+HANDOFF_COMMITTED := handoff/$(GRADE)
 
 # Kit
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -45,7 +64,7 @@ export SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 export FINAL_DEF := $(FLOW_DIR)/6_final.def
 export FINAL_GDS := $(FLOW_DIR)/6_final.gds
 MACRO_POWER_LIBS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lib)
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 SIGNOFF_CORES := 4
 
 # Content stamps
@@ -70,11 +89,11 @@ include $(wildcard $(FIRST_RULES))
 include $(filter-out $(FIRST_RULES),$(sort $(wildcard tools/*.mk)))
 
 # Macro power views
-$(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIBS))
+$(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIBS),clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
-	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@
+	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@ $(CLOCK_PERIOD_PS)
 
-.PHONY: synth views floorplan place equivalence bench early early-synth check model ci signoff signoff-run eco-signoff clean
+.PHONY: synth views floorplan place equivalence bench early early-synth check check-slvt model ci signoff signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -97,6 +116,11 @@ early-synth: $(SYNTH_NETLIST) views
 check: check-floorplan $(PLACED_NETLIST)
 	tclsh scripts/slvt_share.tcl $(PLACED_NETLIST)
 
+# Threshold mix of the final netlist, after the repairs of the clock tree and routing. The netlist
+# is counted as it stands, and none is built here, so that a planted fault is not built over.
+check-slvt:
+	tclsh scripts/slvt_share.tcl $(FLOW_DIR)/6_final.v
+
 # Protocol models, outside CI
 model:
 	model/run_models.sh
@@ -111,15 +135,22 @@ run_steps = passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The 800 MHz grade's bench and layout steps, then the 1 GHz grade through placement. The bench,
+# coverage and mutants run at 800 MHz only, since the RTL is one for both grades.
 CI_STEPS := bench place equivalence early check
+CI_GRADE_STEPS := place equivalence early check
 ci:
-	@$(call run_steps,$(CI_STEPS),ci)
+	@$(call run_steps,$(CI_STEPS) $(foreach step,$(CI_GRADE_STEPS),grade-1g-$(step)),ci)
+
+# Run a step for the 1 GHz grade from the command line of the 800 MHz one
+grade-1g-%:
+	$(MAKE) --no-print-directory GRADE=idmap_1g $*
 
 # The whole sign-off on the final layout, and the project's own checks
 # The layout to GDS comes first, since the abstract check reads it. The hand-off views are built
 # and checked ahead of the sign-off command, which compares them with the committed ones. The
 # IR figures for the hand-off read its report, so they come last.
-SIGNOFF_STEPS := route equivalence check check-reset-x check-bist check-scan check-monitors \
+SIGNOFF_STEPS := route equivalence check check-slvt check-reset-x check-bist check-scan check-monitors \
   handoff-views handoff-test check-handoff signoff-run handoff-ir
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
@@ -128,11 +159,11 @@ signoff:
 # The ECO's margins come from make's command line (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
 ECO_CHECKS := frozen,placement,macros,grid,routing,drc,lvs,parasitics,corners,slack,electrical,equiv
 eco-signoff: eco views $(SYNTH_NETLIST)
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out $(BUILD)/signoff/eco
+	signoff run signoff/$(GRADE)_eco.toml -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out $(BUILD)/signoff/eco
 
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run: views $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(STAMPS) $(BUILD)/signoff $(BUILD)/equivalence $(BUILD)/sim

@@ -1,14 +1,19 @@
-include = "signoff/idmap_common.toml"
+# The 800 MHz grade's routed layout
+include = ["signoff/idmap.limits.toml", "signoff/idmap_common.toml"]
+design = "design.json"
 
 # Four times the default time-outs, for about 9,000 registers, 128-entry lists and 11 macros
 patience = 4
 
-# The routed layout
 [vars]
-netlist = "build/synth/idmap.v"
-layout = "build/flow/6_final.def"
+grade = "idmap"
+build = "build/idmap"
+handoff = "handoff/idmap"
+clock_period_ps = "1250"
+netlist = "build/idmap/synth/idmap.v"
+layout = "build/idmap/flow/6_final.def"
 
 [files]
 synth = "$netlist"
 def = "$layout"
-gds = "build/flow/6_final.gds"
+gds = "build/idmap/flow/6_final.gds"

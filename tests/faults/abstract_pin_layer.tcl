@@ -1,6 +1,6 @@
 # Deliberate test bug: an abstract pin on the wrong layer
 # The AXI write-address valid pin moves from M4 to M3 in the abstract alone.
-set path build/handoff/idmap.lef
+set path [lindex $argv 0]/handoff/idmap.lef
 set channel [open $path]
 set text [read $channel]
 close $channel

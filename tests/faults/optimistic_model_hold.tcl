@@ -1,6 +1,6 @@
 # Deliberate test bug: a timing model with an optimistic hold arc
 # The SS functional model asks 30 ps less hold of one L2 address bit than the block does.
-set path build/handoff/idmap_func_ss.lib
+set path [lindex $argv 0]/handoff/idmap_func_ss.lib
 set channel [open $path]
 set text [read $channel]
 close $channel
