@@ -218,3 +218,18 @@ picture-routed: $(FINAL_DEF)
 .PHONY: cts route eco handoff handoff-views handoff-refresh check-sdc check-models check-abstract check-handoff ir check-floorplan \
   picture picture-routed
 .PHONY: handoff-chains handoff-registers handoff-test handoff-ir
+
+# Worst setup path of each path class: the placed design on the flow's constraints, and the
+# routed layout in the functional, capture and shift modes, each in a session of its own
+PATHS_DIR := $(BUILD)/paths
+PATHS_RUNS := 3_place:func 6_final:func 6_final:capture 6_final:shift
+path-classes: $(PLACE_DB) $(FINAL_DB)
+	@mkdir -p $(PATHS_DIR)
+	@for run in $(PATHS_RUNS); do \
+	  log=$(PATHS_DIR)/$${run/:/_}.log; \
+	  PATHS_STAGE=$${run%%:*} PATHS_MODE=$${run##*:} laypnr -threads 4 -exit scripts/path_classes.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "laypnr: path classes failed, see $$log"; exit 1; }; \
+	  grep '^Paths:' $$log; \
+	done
+
+.PHONY: path-classes
