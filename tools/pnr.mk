@@ -233,3 +233,15 @@ path-classes: $(PLACE_DB) $(FINAL_DB)
 	done
 
 .PHONY: path-classes
+
+# Worst hold margin of each port group at FF on the routed layout, functional and shift modes
+port-margins: $(FINAL_DB)
+	@mkdir -p $(PATHS_DIR)
+	@for mode in func shift; do \
+	  log=$(PATHS_DIR)/margins_$$mode.log; \
+	  MARGINS_MODE=$$mode laypnr -threads 4 -exit scripts/port_margins.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "laypnr: port margins failed, see $$log"; exit 1; }; \
+	  grep '^Margins:' $$log; \
+	done
+
+.PHONY: port-margins
