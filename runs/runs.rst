@@ -26,6 +26,9 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`signoff_whole`, 3rd    whole sign-off    +82.0     0    +12.0  --        0        6,770
 :doc:`signoff_whole`, 4th    whole sign-off    +84.0     0    +12.2  --        0        6,783
 :doc:`release_1.0`          release build     +84.0     0    +12.2  --        0        6,783
+:doc:`grade_1g_timing`      1 GHz, placed     +52.6     0    --     --        --       --
+:doc:`grade_1g_timing`      1 GHz, routed     +13.8     0    -38.2  --        0        --
+:doc:`signoff_1g`           1 GHz, sign-off   +15.1     0    +12.7  --        0        6,763
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
@@ -39,6 +42,12 @@ signal wires on M2 to M7 without the M8 and M9 mesh) by ``make picture-routed`` 
 DEF of the fourth :doc:`signoff_whole` run's layout (commit 0d49572), as is the placed picture. The :doc:`eco` row is a trial of the ECO stage on
 that layout with a hold margin of 15 ps. The sign-off command's slack and electrical checks passed
 on it, at +94.2 ps setup and +5.6 ps hold.
+
+The 1 GHz rows are the grade ``idmap_1g``, the same RTL and flow with the core clock at 1.0 ns.
+The routed row's hold figure is the flow's, on the one path that only the flow's constraints
+check (:doc:`grade_1g_timing`); the sign-off row's are the sign-off command's. Its pictures,
+``idmap_1g_placed.png`` and ``idmap_1g_routed.png``, are drawn by ``make picture picture-routed
+GRADE=idmap_1g`` from that grade's placed and final DEF.
 
 The rounds of the testbench against the sign-off command's mutants are recorded in
 :doc:`mutants`.
