@@ -201,3 +201,67 @@ Faults found by the protocol models
        edge before E. The issued state is updated one cycle after the handshake.
      - ``errors``, a stray presented at the handshake edge, for R and for B. The pipeline
        model with the issued state set at the handshake edge fails at once
+
+Review of the 1 GHz speed grade
+===============================
+
+The plan for a second speed grade of the released block, with the same RTL, outline and
+targets and the core clock at 1.0 ns, was read against the requirements, the released
+implementation and the grade's limits. Findings SG-01 to SG-05 are fixed in the plan as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - SG-01
+     - high
+     - The sustained run holds each slot for about 480 core cycles. At 1.0 ns a memory round
+       trip that stays near 600 ns (about 610 cycles) runs the 128 slots dry and gives about
+       0.84 beats per cycle, while the testbench still reports 1.000.
+     - The covered round trip is fixed in cycles (four a slot, 512 cycles), so the 1 GHz grade
+       covers 512 ns. The integration guide states the covered round trip of each grade in ns
+       and the rate for a longer trip. The testbench is held as released.
+     - ``workload`` at 1.0 ns (1.000 read and write beats per cycle, goals 0.99); the table of
+       covered round trips in the integration guide, Speed grades
+   * - SG-02
+     - high
+     - Timing models with the OCV derate in their delay arcs as well as in their checks would
+       count the 5% twice on the 350 ps clock path (about 20 ps) and fail the model check on
+       good models.
+     - Item withdrawn. The checks of a model carry the derate, and its delay arcs take the
+       chip's derate like any cell's.
+     - None beyond the model check as released (``make check-models``)
+   * - SG-03
+     - high
+     - The SLVT share was counted on the placed netlist only. Repair after the clock tree and
+       after routing can swap more cells to SLVT, so a final layout over 25% could be released
+       unseen.
+     - ``make check-slvt`` counts the final netlist of each grade in ``make signoff``, and the
+       release record gives both counts.
+     - ``check-slvt`` in ``make signoff`` of each grade, and the planted fault
+       ``slvt_netlist`` (every regular cell of the final netlist made SLVT), which the faults
+       check of each grade runs
+   * - SG-04
+     - high
+     - The own simulations, the register-file power view and the crossing and reset bounds of
+       the SDC had the 1.25 ns period written in. At 1 GHz the IR figure at 1.25 times the
+       workload would read about 20% low, and BIST would be checked at 800 MHz.
+     - The grade's design description gives the core period, and make passes it to every SDC
+       (``CLOCK_PERIOD_PS``), simulation (``+period_ns``) and power view. Each own check prints
+       the period it ran at. A register file keeps its energy per access, so it counts 1.5 mW at
+       800 MHz and 1.875 mW at 1 GHz.
+     - The period line of ``check-reset-x``, ``check-bist``, ``check-monitors``, the workload
+       run and the power view in the 1 GHz release record (Release 1.1)
+   * - SG-05
+     - medium
+     - The ``[[rebuilt]]`` patterns of the released configuration (``handoff/idmap_*.lib``)
+       would also match a 1 GHz view named ``handoff/idmap_1g_func_ss.lib``, and the 800 MHz
+       sign-off would fail on unequal lists.
+     - Each grade's views lie in a folder of their own (``handoff/idmap`` and
+       ``handoff/idmap_1g``), compared by that grade's own ``[[rebuilt]]`` entries.
+     - The rebuilt check of each grade's whole sign-off in the release record (Release 1.1)

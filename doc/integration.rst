@@ -8,6 +8,55 @@ reset pins on the south edge. This guide gives what you need to place it in the 
 connect it. The behaviour at the ports is specified in the interface specification, and the
 design itself in the specification.
 
+Speed grades
+============
+
+The block comes in two speed grades from one RTL, one floorplan and one flow. They differ only
+in the core clock, and each has its own layout and hand-off views. Choose the grade with
+``GRADE`` on make's command line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - 800 MHz grade
+     - 1 GHz grade
+   * - ``GRADE``
+     - ``idmap`` (the default)
+     - ``idmap_1g``
+   * - Core clock ``clk``
+     - 1.25 ns
+     - 1.0 ns
+   * - Design description, sign-off configuration
+     - ``design.json``, ``signoff/idmap.toml``
+     - ``design_1g.json``, ``signoff/idmap_1g.toml``
+   * - Build folder
+     - ``build/idmap``
+     - ``build/idmap_1g``
+   * - Committed hand-off views
+     - ``handoff/idmap``
+     - ``handoff/idmap_1g``
+   * - Covered round trip, 512 core cycles
+     - 640 ns
+     - 512 ns
+   * - Worst setup and hold slack in sign-off
+     - +84.0 ps, +12.2 ps (release 1.0)
+     - +15.1 ps, +12.7 ps (whole sign-off of the 1 GHz grade)
+   * - Power on the sustained run, an estimate
+     - 23.8 mW
+     - 29.6 mW
+
+Both grades have the same pins, the same abstract outline and the same port budgets in
+picoseconds, and the same latencies in cycles. Use the views of one grade together: its GDS,
+netlist, parasitics, abstract, timing models and constraints come from one layout.
+
+The 128 slots of each pool cover a memory round trip of 512 core cycles at one beat per cycle,
+so the covered trip in nanoseconds shrinks with the period. A longer round trip runs the slots
+dry, and the sustained rate falls to 512 divided by the trip in core cycles. At 1 GHz a trip of
+600 ns gives 0.85 beats per cycle each way. At 800 MHz the same 600 ns is 480 cycles, which is
+covered.
+
 Clocks
 ======
 
@@ -19,8 +68,8 @@ Clocks
      - Frequency
      - Notes
    * - ``clk``
-     - 800 MHz
-     - Core clock. In scan shift the tester drives it at 100 MHz. Capture runs at speed.
+     - 800 MHz or 1 GHz
+     - Core clock, by grade. In scan shift the tester drives it at 100 MHz. Capture runs at speed.
    * - ``fab_clk``
      - 200 MHz
      - Fabric clock for the AHB-Lite port. Asynchronous to ``clk``. 100 MHz from the tester
@@ -45,7 +94,7 @@ the clock at the block's port registers (see below). Your chip timing must keep 
      - Input delay, output delay
      - Driver and load assumed
    * - ``l2_*``
-     - 500 ps of the 1,250 ps cycle
+     - 500 ps of the 1,250 ps cycle, or of the 1,000 ps cycle at 1 GHz
      - ``BUFx4_ASAP7_75t_R``, 10 fF
    * - ``axi_*``
      - 625 ps, since the interconnect is across the die
@@ -119,6 +168,61 @@ The block keeps this hold margin at the ports at FF:
 The slacks include the 8 ps hold uncertainty. Flat timing of a chip reads hold inside a block a
 few picoseconds worse than the block alone, so keep your own input paths at least 10 ps clear of
 the clock's mean arrival, and do not count on the output margins beyond 50 ps.
+
+In the 1 GHz grade the insertion delays are these, from its whole sign-off run on the routed
+block with extracted parasitics, the same in every mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock, 1 GHz grade
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 345
+     - 240
+     - 181
+   * - ``fab_clk``
+     - 365
+     - 250
+     - 184
+   * - ``tap_tck``
+     - 82
+     - 57
+     - 43
+
+Its worst clock skew is 37 ps, and the port registers of one clock lie within 5.5 ps of their
+mean. The port windows are those above, with the 1,000 ps core cycle. Its hold margins at the
+ports at FF, from ``make port-margins GRADE=idmap_1g`` on the same layout with the flow's own
+extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports, 1 GHz grade
+     - Inputs, worst hold slack
+     - Outputs, worst hold slack
+   * - ``l2_*``
+     - 12.8 ps (``l2_req_wdata[103]``)
+     - 42.3 ps (``l2_ret_tag[2]``)
+   * - ``axi_*``
+     - 24.7 ps (``axi_arready``)
+     - 51.7 ps (``axi_wdata[79]``)
+   * - ``ahb_*``
+     - 16.3 ps (``ahb_hwdata[5]``)
+     - 56.1 ps (``ahb_hrdata[26]``)
+   * - ``tap_*``
+     - 14.1 ps (``tap_tdi``)
+     - 70.4 ps (``tap_tdo``)
+   * - ``scan_*``, shift mode
+     - 15.9 ps (``scan_in[1]``)
+     - 41.2 ps (``scan_out[8]``)
+
+The same advice holds: keep input paths at least 10 ps clear of the mean arrival, and do not
+count on the output margins beyond 40 ps in this grade.
 
 Resets
 ======
@@ -200,7 +304,7 @@ The AHB-Lite slave on ``fab_clk`` decodes a 4 KB window with ``ahb_haddr[11:0]``
 the interface specification. Reads of core-domain registers take wait states. Read the ID
 register (32'h1D4A_0100) to find the block, and write SLOT_LIMIT only to throttle traffic.
 
-Core-register reads work with ``clk`` at any rate from stopped to 800 MHz. A stopped core clock
+Core-register reads work with ``clk`` at any rate from stopped to the grade's core clock. A stopped core clock
 can't answer, so a read of STATUS or a counter holds its wait states until ``clk`` runs again.
 If your fabric times out a stalled transfer, read only ID and SLOT_LIMIT while the core clock is
 gated off. A fabric reset abandons a read in its wait states, and the next core-register read
@@ -292,7 +396,7 @@ Capture
 ~~~~~~~
 
 For capture, set ``scan_en`` to 0 with ``scan_mode`` still 1, and pulse ``clk`` and ``fab_clk``
-at their functional periods (1.25 ns and 5 ns). The block meets the capture constraints at SS
+at their functional periods (1.25 ns, or 1.0 ns in the 1 GHz grade, and 5 ns). The block meets the capture constraints at SS
 with these periods. Paths between ``clk`` and ``fab_clk`` are timed only as asynchronous
 crossings, so pulse one of the two clocks in a capture, or mask the flip-flops that receive a
 crossing. ``scan_en`` must settle before the first capture edge, and it is timed to ``clk``.
@@ -373,7 +477,7 @@ results.
 Running BIST
 ~~~~~~~~~~~~
 
-Run BIST with ``scan_mode`` low, ``clk`` at 800 MHz and the L2 idle. The run tests all 11
+Run BIST with ``scan_mode`` low, ``clk`` at the grade's core clock and the L2 idle. The run tests all 11
 register files together with March C- and takes under a thousand core cycles.
 
 1. Load MBIST_CTRL (4'b1000) into the instruction register.
@@ -388,7 +492,7 @@ register files together with March C- and takes under a thousand core cycles.
 Do not pass through Test-Logic-Reset while a run is wanted, because it aborts the run. An
 aborted run leaves running, done and pass at 0.
 
-The TAP works with ``clk`` at any rate from stopped to 800 MHz. A start made while ``clk`` is
+The TAP works with ``clk`` at any rate from stopped to the grade's core clock. A start made while ``clk`` is
 stopped waits and runs once ``clk`` runs. A Test-Logic-Reset is held for the core until the core
 acknowledges it, so it aborts a run even if ``clk`` was stopped or slow while it lasted. While
 ``clk`` is stopped, MBIST_STATUS shows the last status that the core sent.
@@ -574,14 +678,59 @@ a VDD bump sits 25 um from it. The figures are from
 the fourth whole sign-off run (commit 0d49572), and the hand-off view ``idmap_ir.txt`` holds
 them with the bump map. ``make handoff-ir`` writes it again after a sign-off run.
 
+In the 1 GHz grade a register file keeps the energy of an access, so read and written every cycle
+it counts 1.875 mW. The block draws 29.6 mW at the workload, 42.3 mA a rail, and 37.2 mW at 1.25
+times it. The figures are from that grade's whole sign-off run and its ``idmap_ir.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 12 12 12 12 12
+
+   * - Rail
+     - Analysis
+     - Scale
+     - Current (mA)
+     - Drop (mV)
+     - Drop
+     - Limit
+   * - VDD
+     - sign-off
+     - 1.00
+     - 42.3
+     - 8.29
+     - 1.18%
+     - 2.4%
+   * - VDD
+     - flow
+     - 1.25
+     - 53.1
+     - 10.40
+     - 1.49%
+     - 3.0%
+   * - VSS
+     - sign-off
+     - 1.00
+     - 42.3
+     - 12.00
+     - 1.72%
+     - 2.4%
+   * - VSS
+     - flow
+     - 1.25
+     - 53.1
+     - 16.20
+     - 2.32%
+     - 3.0%
+
 Hand-off views
 ==============
 
 ``make handoff`` runs the flow to the final layout and collects the views in
-``build/handoff``. ``make handoff-views`` writes the constraints, timing models, abstract and
-netlist alone, each in a session of its own from the final database. The small text views are
-also committed in ``handoff/``, and ``make handoff-refresh`` copies them there from
-``build/handoff``. The sign-off run checks that the committed copies of the abstract, timing
+``build/GRADE/handoff``. ``make handoff-views`` writes the constraints, timing models, abstract
+and netlist alone, each in a session of its own from the final database. The small text views
+are also committed, the 800 MHz grade's in ``handoff/idmap`` and the 1 GHz grade's in
+``handoff/idmap_1g``, and ``make handoff-refresh`` copies them there from the grade's build.
+Every view below exists once for each grade, under the same name in the grade's folder. The sign-off run checks that the committed copies of the abstract, timing
 models, constraints, chain description and test-register description equal the built ones.
 The IR view is made from the sign-off run's own report, after it, so make only reports a
 difference for it. The GDS, netlist and parasitics are not committed, since make rebuilds them
@@ -675,7 +824,7 @@ Note the following when you use a model:
 Checks
 ------
 
-Three checks judge the views as they stand in ``build/handoff``. Each was seen to fail on a
+Three checks judge the views as they stand in the grade's ``build/GRADE/handoff``. Each was seen to fail on a
 planted fault.
 
 .. list-table::
@@ -719,6 +868,11 @@ macros empty.
 Open items
 ==========
 
+* The 1 GHz grade is not signed off either. Its timing, layout, IR drop, DRC and LVS pass, but
+  the testbench, held as released, fails two runs at 1.0 ns without a fault in the design: a
+  BIST start meant to meet slots in use arrives after the reads have returned and runs. Its
+  gate-level runs, coverage and mutants are open for that reason, and its SS timing models read
+  three input hold arcs 14 to 16 ps pessimistically (verification plan, The 1 GHz grade).
 * The block is not signed off. The sign-off command ends with SIGNOFF OPEN, because the bench
   catches 23 of 30 drawn mutants against 26 asked. Every other check passed. The seven
   survivors and why no test at the ports sees them are in the verification plan (Mutants and

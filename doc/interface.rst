@@ -26,7 +26,7 @@ Clocks, resets and scan
    * - ``clk``
      - in
      - 1
-     - Core clock, 800 MHz. 100 MHz from the tester in scan shift.
+     - Core clock, 800 MHz, or 1 GHz in the 1 GHz grade. 100 MHz from the tester in scan shift.
    * - ``rst_n``
      - in
      - 1
@@ -529,7 +529,7 @@ Any access to a core-domain register (STATUS or a counter, read or write) during
 ends with an ERROR response of two cycles, as AHB-Lite requires. So does a read whose value
 the core sampled while in reset. ID and SLOT_LIMIT are served normally.
 
-Core-register reads work with ``clk`` at any rate from stopped to 800 MHz, whatever its relation
+Core-register reads work with ``clk`` at any rate from stopped to the grade's core clock (800 MHz or 1 GHz), whatever its relation
 to ``fab_clk``. A stopped core clock can't answer, so a read holds its wait states until ``clk``
 runs again and then returns the current value. A fabric reset abandons a read in its wait states,
 and the next read returns its own register, however slow ``clk`` is. The handshake of the
@@ -579,7 +579,7 @@ Test-Logic-Reset while BIST is idle keeps the last results.
 To run BIST, shift MBIST_CTRL with 1 and poll MBIST_STATUS until done or busy is set. A run
 takes under a thousand core cycles.
 
-The TAP and the BIST handshakes work with ``clk`` at any rate from stopped to 800 MHz, as while a
+The TAP and the BIST handshakes work with ``clk`` at any rate from stopped to the grade's core clock (800 MHz or 1 GHz), as while a
 tester drives the TAP with the core clock gated off or in PLL bypass. While ``clk`` is stopped, a
 start waits and runs once ``clk`` runs. A Test-Logic-Reset is remembered until the core has taken
 it, so it aborts a run even when the TAP has left the state before a slow or stopped core clock

@@ -12,7 +12,8 @@ allows, waits in the reorder buffer, and goes back to each core in the order tha
 issued its reads, one whole line at a time. A write is acknowledged as soon as its B
 response arrives.
 
-The block is built flat in ASAP7 for 800 MHz. It holds about 48,000 standard cells and
+The block is built flat in ASAP7 in two speed grades from one RTL, ``idmap`` at 800 MHz and
+``idmap_1g`` at 1 GHz (see Speed grades). It holds about 48,000 standard cells and
 11 two-port register-file macros, and it carries full scan, memory BIST of all macros and
 an IEEE 1149.1 TAP. A control port on AHB-Lite holds identification, status, a slot limit
 and event counters.
@@ -37,8 +38,8 @@ Sizes and names
      - ``SLOTS`` slots in each of the read and write pools, 128 by default, allowed from
        96 to 128. It moves both pools together. The macros keep 128 words whatever its value.
    * - Clocks
-     - ``clk`` core, 800 MHz; ``fab_clk`` fabric, 200 MHz; ``tap_tck`` TCK, 50 MHz. The three
-       are asynchronous to each other.
+     - ``clk`` core, 800 MHz (1 GHz in the 1 GHz grade); ``fab_clk`` fabric, 200 MHz;
+       ``tap_tck`` TCK, 50 MHz. The three are asynchronous to each other.
    * - Resets, active low
      - ``rst_n`` core, ``fab_rst_n`` fabric, ``tap_trst_n`` TAP
    * - Modes
@@ -285,7 +286,8 @@ with the functional periods. The chain order is delivered with the hand-off view
 Memory BIST
 -----------
 
-Memory BIST runs March C- with solid backgrounds on all 11 macros together at 800 MHz. The
+Memory BIST runs March C- with solid backgrounds on all 11 macros together at the grade's core
+clock, 800 MHz or 1 GHz. The
 elements are: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. A read of address
 a + 1 overlaps the write of address a on the two ports, and an idle cycle between elements
 keeps the last write of one element and the first read of the next off the same word. The
@@ -525,6 +527,41 @@ without clock latency and have no hold check. No exception inside one clock is u
 After placement, with scan flip-flops, clock gates, OCV and uncertainty in, the worst slack at
 SS must be no worse than -62 ps (5% of the period), so that the clock tree and repair can
 close the rest. SLVT cells are at most 25% of instances.
+
+Speed grades
+------------
+
+The 1 GHz grade is the same RTL, outline, floorplan and flow with ``clk`` at 1.0 ns in the
+functional, capture and BIST modes. Every other limit stays as above. The west and east budgets
+stay in picoseconds, because they come from the wires outside the block, so the internal budget
+of a port path shrinks by the full 250 ps. The AHB-Lite, TAP and shift budgets do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Boundary, 1 GHz grade
+     - External delay
+     - Internal budget, after uncertainty
+   * - Register to register, ``clk``
+     - none
+     - 1,000 - 38 = 962 ps
+   * - West inputs and outputs
+     - 500 ps
+     - 1,000 - 500 - 38 = 462 ps
+   * - East inputs and outputs
+     - 625 ps
+     - 1,000 - 625 - 38 = 337 ps
+   * - Core reset in capture mode
+     - 500 ps, half the period
+     - 1,000 - 500 - 38 = 462 ps
+
+Placed timing must be no worse than -50 ps at SS in this grade. Crossing and reset bounds are one
+core period, 1,000 ps. The latencies stay in cycles, so the request path takes at most 4 ns and
+the return path at most 6 ns, and the 128 slots cover a round trip of 512 cycles, which is
+512 ns in this grade against 640 ns at 800 MHz. A register file keeps its energy per access, so
+read and written every cycle it counts 1.875 mW at 1 GHz, and the macros draw
+8 x 0.469 + 0.938 + 2 x 1.875 = 8.44 mW on the sustained run.
 
 Power and IR drop
 =================

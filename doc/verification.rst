@@ -26,8 +26,8 @@ every port from bench models:
 * for the project's own monitor check only, a monitor bound to each of the 11 register files
   by its model's module name (below).
 
-Every run applies each clock at its own period (``clk`` 1.25 ns, ``fab_clk`` 5 ns, ``tap_tck``
-20 ns) and every reset at its level. The ``registers`` and ``tck`` runs also stop ``clk`` at
+Every run applies each clock at its own period (``clk`` 1.25 ns, or 1.0 ns in the 1 GHz grade,
+``fab_clk`` 5 ns, ``tap_tck`` 20 ns) and every reset at its level. The ``registers`` and ``tck`` runs also stop ``clk`` at
 either level or run it at 80 or 320 ns for a while, and a time watchdog of 3 ms bounds every
 run. Each run has a watchdog, prints its progress, and ends with
 ``BENCH PASS``. A ``BENCH FAIL``, an ``$error``, a failed assertion or a time-out fails it. The
@@ -234,9 +234,10 @@ fail once on a planted fault, which the sign-off configuration records.
      - A pattern shifted through every chain of the final routed netlist, in the order of the chain
        description, comes out intact.
      - A chain one flip-flop short
-   * - SLVT share (``make synth``, ``make check``)
-     - SLVT cells are at most 25% of instances.
-     - A netlist of SLVT cells
+   * - SLVT share (``make synth``, ``make check``, ``make check-slvt``)
+     - SLVT cells are at most 25% of instances, in the synthesized, placed and final netlists
+       of each grade.
+     - Every regular cell of the final netlist made SLVT
    * - Register-file monitors (``make check-monitors``)
      - The ``mbist``, ``tck`` and ``resets`` runs with a monitor on each register file: March
        C- order in BIST runs, and port clocks on every edge in scan mode (above).
@@ -262,6 +263,35 @@ fail once on a planted fault, which the sign-off configuration records.
        DEF and GDS.
      - A pin moved to M3
 
+Each own simulation runs at the grade's core period and prints it: the four-state reset run
+and BIST through the TAP take it as ``+period_ns`` and fail without it, the monitor runs and the
+workload behind the IR figures pass it to the testbench, and the scan shift prints its 10 ns
+shift period.
+
+The 1 GHz grade
+===============
+
+Every check above and the sign-off command run for each grade, ``make signoff
+GRADE=idmap_1g`` for the 1 GHz one, with the testbench at ``+period_ns=1.0``. The RTL is one for
+both grades, so the bench, coverage and mutants of CI run at 800 MHz alone.
+
+The testbench is held as released, and at 1.0 ns two of its runs fail without a fault in the
+design. In the ``mbist`` and ``registers`` runs a BIST start is meant to meet slots in use:
+four reads get 300 core cycles of slave latency, and the start then comes through the TAP. At
+1.25 ns those cycles last 375 ns and the start arrives first; at 1.0 ns they last 300 ns, the
+reads return before the start crosses into the core, and the start runs, as the interface
+specification says for free slots. The bench expects a refusal, so the ``mbist`` run fails on
+ready held low by the run outside its BIST window, and the ``registers`` run reads MBIST_STATUS
+0002 where it expects 0001. The same two runs then fail in gate-level simulation, the mutant
+check has no passing bench at 1 GHz, and the own monitor check fails its ``mbist`` run, so its
+two planted faults can't be seen to turn a pass into a fail at that period. These items stand
+open for the 1 GHz grade in the pending list. At 800 MHz the same bench passes every run.
+
+The own timing-model check also fails at 1 GHz: three input hold arcs of the SS models
+(``ahb_hwdata[7]``, ``axi_rid[3]`` and ``axi_rid[4]``) are 14 to 16 ps pessimistic against the
+routed block, beyond the check's 10 ps. The model writer times one AO32 arc on each of those
+paths about 15 ps faster than the sign-off timer does. No arc is optimistic.
+
 Sign-off
 ========
 
@@ -272,9 +302,9 @@ the layout, the power grid and static IR drop, and DRC and LVS. The timing repor
 DR-10 (``tap_tdo``), DR-11 (no path from an AXI ready to ``l2_req_ready``) and DR-13
 (``axi_wdata``). The power run on the ``workload`` window covers DR-12.
 
-CI runs the testbench through the sign-off command, the flow through global placement, the
-equivalence check of the placed netlist, the early sign-off check of the placed design, and
-the floorplan and SLVT checks. ``make signoff`` rebuilds the final layout from a clean
+CI runs the testbench through the sign-off command, and for each grade the flow through
+placement, the equivalence check of the placed netlist, the early sign-off check of the placed
+design, and the floorplan and SLVT checks. ``make signoff`` rebuilds the final layout from a clean
 checkout and runs the whole sign-off with the own scripts.
 
 Mutants and coverage

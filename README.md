@@ -6,47 +6,50 @@ AXI4 master with 6-bit IDs on its east edge. Read data waits in a reorder buffer
 two-port register files and goes back to each core in that core's issue order, a whole line at a
 time. Writes are acknowledged when their B response arrives. An AHB-Lite port on the fabric clock
 holds the slot limit, status and event counters, and an IEEE 1149.1 TAP starts a March C- memory
-BIST of all eleven macros. The block is built flat in ASAP7 for 800 MHz, with full scan.
+BIST of all eleven macros. The block is built flat in ASAP7, with full scan, in two speed grades
+from one RTL: `idmap` at 800 MHz and `idmap_1g` at 1 GHz.
 
 ![The placed block: reorder buffer along the north edge, slot store and write staging along the south edge](runs/idmap_placed.png)
 
-The routed layout, signal wires on M2 to M7 ([runs/idmap_routed.png](runs/idmap_routed.png)), is
-committed beside it.
+The picture is the 800 MHz grade's placed layout. Its routed layout
+([runs/idmap_routed.png](runs/idmap_routed.png)) and the 1 GHz grade's placed and routed layouts
+([runs/idmap_1g_placed.png](runs/idmap_1g_placed.png),
+[runs/idmap_1g_routed.png](runs/idmap_1g_routed.png)) are committed beside it.
+
+## Release 1.1
+
+Version 1.1 adds the 1 GHz grade beside the 800 MHz one. The RTL is unchanged, so the 800 MHz
+grade's layout is the one of release 1.0, built again with the same DEF and netlist. What
+changed for both grades: the core period of every constraint, own simulation and power view
+comes from the grade, each grade builds into `build/GRADE` with its views in `handoff/GRADE`, the
+SLVT share of the final netlist is counted in `make signoff`, the GDS is written without dates
+so that two builds give the same file, and the open items stand in one list, tb/pending.
+
+- 800 MHz grade: as in release 1.0. Everything is closed except the mutant score (23 of 30
+  against 26), so the sign-off command ends with SIGNOFF OPEN and the grade is **not signed
+  off**.
+- 1 GHz grade: timing closed at 1.0 ns in every mode at SS, TT and FF (setup +15.1 ps, hold
+  +12.7 ps), with clocks, electrical rules, the layout, IR drop, DRC, LVS, equivalence and
+  crossings passed, by the implementation alone. It is **not signed off**: the testbench, held
+  as released, fails its `mbist` and `registers` runs at 1.0 ns without a fault in the design
+  (a BIST start meant to meet slots in use arrives after the reads have returned, and runs), so
+  its gate-level runs, coverage, mutants, the own monitor check and two planted faults of it
+  stay open; and the own timing-model check finds three SS hold arcs 14 to 16 ps pessimistic.
+  Each item stands in [tb/pending](tb/pending) with its reason.
 
 ## Release 1.0
 
-Version 1.0 is commit f61c046, tagged `v1.0`. A clean checkout of it, built and judged by
-`make signoff` alone in 50 minutes, passed all twelve steps: the layout to GDS, equivalence, the
-floorplan and scan targets, the four-state reset run, BIST through the TAP and the scan shift on
-the routed netlist, the register-file monitors, the hand-off views and their checks, the
-sign-off command and the IR figures ([runs/release_1.0.rst](runs/release_1.0.rst)).
+Version 1.0 is commit f61c046, tagged `v1.0`: the 800 MHz grade alone. A clean checkout of it,
+built and judged by `make signoff` alone in 50 minutes, passed all twelve steps and ended with
+SIGNOFF OPEN, 30 checks passed, the mutant score open
+([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-- Closed: timing in every mode at SS, TT and FF, clocks, electrical rules, placement, routing,
-  the power grid, IR drop, DRC, LVS, equivalence, crossings, the testbench on the RTL and both
-  netlists, coverage, the planted faults and the record. Exit criterion 2 holds on the release
-  build: every chain shifts and BIST passes on all eleven macros in simulation of the routed
-  netlist through the TAP. The hand-off views of exit criterion 3 are delivered and checked.
-- Open: the mutant score, 23 of 30 against 26. The sign-off command therefore ends with SIGNOFF
-  OPEN, 30 checks passed, and `signoff run signoff/idmap.toml --release`, where nothing may stay
-  open, ends with "SIGNOFF FAIL idmap (not signed off): 30 passed; failed: mutants". The block is
-  **not signed off**, and the item stands in [signoff/pending](signoff/pending).
-- Estimates: power and IR drop, since the macros are abstract views with typical-only timing.
+## Targets and results, 800 MHz grade
 
-The release record lists every check's line, the own checks' summaries, the status that the
-TAP read for each macro and the checksums of the GDS, netlist and parasitics.
-
-## Targets and results
-
-The figures come from the release build of commit f61c046
-([runs/release_1.0.rst](runs/release_1.0.rst)). All 143 figures of its sign-off report equal
-those of the fourth whole sign-off run, on a fresh clone of commit 0d49572
-([runs/signoff_whole.rst](runs/signoff_whole.rst)), except the bench's simulation time. The RTL
-changed twice after its freeze at b8f8a85, for two clock-crossing faults that bench tests with a
-stopped or slow core clock found ([runs/crossings_slow_clock.rst](runs/crossings_slow_clock.rst)).
-The design is **not signed off**: the sign-off command ends with SIGNOFF OPEN, 30 checks passed,
-because the mutant score is below its bar (23 of 30 against 26, after four rounds of tests; the
-seven survivors and why no test at the ports sees them are in
-[doc/verification.rst](doc/verification.rst)).
+The figures come from the release build of 1.0 ([runs/release_1.0.rst](runs/release_1.0.rst)),
+whose layout this release rebuilds unchanged, except the final netlist's SLVT share, which
+`make check-slvt` counted on that rebuilt layout ([runs/grade_1g_timing.rst](runs/grade_1g_timing.rst)
+has the 800 MHz path classes of the same build).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -54,7 +57,7 @@ seven survivors and why no test at the ports sees them are in
 | Hold, SS and FF | 8 ps uncertainty | +12.2 ps worst slack (FF, every mode) |
 | Other clocks | fabric 200 MHz, TCK 50 MHz, scan shift 100 MHz | met, 84 of 84 slack items in func, shift, capture and mbist |
 | Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 5.4 ps |
-| Vt mix | SLVT at most 25% of instances | 0.7% of the placed netlist's instances |
+| Vt mix | SLVT at most 25% of instances | 0.7% of the placed netlist, 1.2% of the final netlist |
 | Outline | 1.3 wide by 1 tall, 54% utilization | 154.602 x 119.070 um (1.298), 18,408 um2 (goal at most 18,409), 54.0% at the floorplan, 57.2% in the final layout |
 | Layers | signals on M1 to M7, supply on M8 and M9 | routing check passed, 0 router markers |
 | Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.38% (VSS) at the workload in sign-off, 1.84% at 1.25 times in the flow's analysis, estimates |
@@ -69,17 +72,58 @@ seven survivors and why no test at the ports sees them are in
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 23 of 30 (open), 20 of 20 |
 
-Power and IR drop rest on the register files' abstract and typical-only views, so they are
-estimates. What is open stands in [signoff/pending](signoff/pending). Known weaknesses:
+## Targets and results, 1 GHz grade
 
-- The mutant bar (above) is missed; two of the survivors show only at the register files' pins,
-  which the sign-off bench may not watch, and the own monitor check (`make check-monitors`)
-  catches both. Four times the sign-off command's default time-outs (`patience`) decided none of
-  the seven, since the proofs' CPU limits did not change with it.
+The figures come from the whole sign-off of the 1 GHz layout on a fresh clone of commit 014c3c6
+([runs/signoff_1g.rst](runs/signoff_1g.rst)), and the path classes and flow figures from
+[runs/grade_1g_timing.rst](runs/grade_1g_timing.rst). Every target other than the core clock is
+the 800 MHz grade's.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, setup | 1 GHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty, in func, capture and mbist | +15.1 ps worst slack (`axi_rvalid` into the R data register, func, capture and mbist, SS) |
+| Hold, SS and FF | 8 ps uncertainty | +12.7 ps worst slack (FF, every mode) |
+| Other clocks | fabric 200 MHz, TCK 50 MHz, scan shift 100 MHz | met, 84 of 84 slack items |
+| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 5.5 ps |
+| Placed timing | within about 5% of the period before routing | +52.6 ps at placement (flow figure) |
+| Vt mix | SLVT at most 25% of instances | 5.2% of the placed netlist, 4.1% of the final netlist |
+| Outline | the released one, 54% utilization | 154.602 x 119.070 um, 18,408 um2; 54.3% at the floorplan (0.3 points over, from 0.5% more synthesized area), 57.0% in the final layout |
+| Layers | signals on M1 to M7, supply on M8 and M9 | routing check passed, 0 router markers |
+| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.72% (VSS) at the workload in sign-off, 2.32% at 1.25 times in the flow's analysis, estimates |
+| Throughput, sustained run | 0.99 beats per cycle each way | 1.000 read, 1.000 write |
+| Request to AR/AW | at most 4 cycles | 4 |
+| Last R beat to first return beat | at most 6 cycles | 5 |
+| Size | about 48,000 cells, an estimate | 39,708 synthesized; 45,089 in the final layout |
+| Scan | 16 chains within 2 flops, lockups where a chain changes clock | 574 to 575 flops, 6 lockup latches; every chain shifts in simulation of the final netlist |
+| Memory BIST | all 11 macros at speed through the TAP | passes at 1.0 ns on the final netlist, each fail bit matched to its macro |
+| DRC and LVS | no marker beyond a stock block's | 0 DRC markers, LVS 7 of 7 |
+| Power, sustained run | (no limit) | 29.6 mW, an estimate (macros 8.7 mW at 1.875 mW each when read and written every cycle) |
+| Testbench | every run passes | 15 of 17 runs; `mbist` and `registers` fail on the bench's own timing at 1.0 ns (open) |
+| Coverage, mutants | as the 800 MHz grade | not measured at 1.0 ns, since two runs fail without a fault (open) |
+
+Power and IR drop rest on the register files' abstract and typical-only views, so they are
+estimates. What is open stands in [tb/pending](tb/pending). Known weaknesses:
+
+- The mutant bar is missed in both grades; two of the 800 MHz survivors show only at the
+  register files' pins, which the sign-off bench may not watch, and the own monitor check
+  (`make check-monitors`) catches both. Four times the sign-off command's default time-outs
+  (`patience`) decided none of the seven, since the proofs' CPU limits did not change with it.
+- The testbench is held as released and has a gap at 1.0 ns (above), so the 1 GHz grade's
+  testbench, gate-level, coverage and mutant items and its monitor check's `mbist` run stay
+  open, and the two planted faults of the monitor check can't be shown failing at that period.
+- The 1 GHz grade's SS timing models read three input hold arcs 14 to 16 ps lower than the
+  sign-off timer reads the block, because the layout tool's model writer times one AO32 arc about
+  15 ps faster; the check allows 10 ps of pessimism. OpenROAD's own model writer was worse.
+- At 1 GHz the flow's hold repair leaves -38.2 ps on the core reset into the fabric side's
+  reset synchronizer, a path that only the flow's constraints check; every sign-off mode exempts
+  it from hold, and the sign-off hold check passed.
+- The 1 GHz grade's setup margin is thin (+15.1 ps) on the east inputs, whose outside budget of
+  625 ps leaves 375 ps inside the block.
 - The clock crossings are checked in zero-delay simulation with the core clock stopped, slow and
   at speed; metastability is argued, not simulated.
 - An ECO round's sign-off (`make eco-signoff`) leaves out the bench, gate-level simulation, power,
-  IR drop and clock checks; no ECO was needed, so the hand-off is the routed layout itself.
+  IR drop and clock checks; no ECO was needed in either grade, so the hand-off is the routed
+  layout itself.
 - The layout uses a build-time copy of the 128x64 register file's abstract with its M4 supply
   bars trimmed to the span of its obstruction, since the kit's abstract puts them 24 nm from the
   signal pins and gave 1,482 router markers ([runs/macro_abstract.rst](runs/macro_abstract.rst)).
@@ -98,14 +142,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, coverage and mutants on the RTL, the flow through placement with scan
-stitched, the equivalence proof of the placed netlist against the RTL, the early sign-off of the
-placed design and the floorplan and scan check. `make signoff` rebuilds the layout from a clean
-checkout to GDS and runs the own checks and the whole sign-off (`SIGNOFF_ARGS=--record` rewrites
-runs/signoff.csv). `make handoff` builds the hand-off views in build/handoff: GDS, netlist,
+It runs the testbench, coverage and mutants on the RTL, and for each grade the flow through
+placement with scan stitched, the equivalence proof of the placed netlist against the RTL, the
+early sign-off of the placed design and the floorplan and scan check.
+
+`GRADE` selects the speed grade of every other target: `idmap`, the default, at 800 MHz, or
+`idmap_1g` at 1 GHz. Each grade builds into `build/GRADE`. `make signoff` rebuilds the 800 MHz
+grade from a clean checkout to GDS and runs the own checks and its whole sign-off;
+`make signoff GRADE=idmap_1g` does the same for the 1 GHz grade, and
+`signoff run signoff/idmap_1g.toml --release` judges it against the release bars
+(`SIGNOFF_ARGS=--record` rewrites that grade's rows of runs/signoff.csv). Run one grade's
+sign-off at a time. `make path-classes` and `make port-margins` report a grade's worst setup path
+of each class and its hold margins at the ports. `make handoff` builds the hand-off views in build/GRADE/handoff: GDS, netlist,
 parasitics, abstract, timing models (function at SS, TT and FF, scan shift at SS and FF), one
 self-contained SDC a mode, the chain and test-register descriptions and the IR figures. The
-small text views are committed in handoff/ and checked by `make check-handoff` and by the
+small text views are committed in handoff/GRADE and checked by `make check-handoff` and by the
 sign-off command ([doc/integration.rst](doc/integration.rst), Hand-off views). `make eco` runs the ECO
 stage on the routed database, `make eco-signoff` judges its result against the routed layout it
 started from ([runs/eco.rst](runs/eco.rst)), and `make model` runs the protocol models.
@@ -131,12 +182,12 @@ need Debian's `rumur`.
 | rtl/ | the RTL, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
 | models/ | behavioural models of the two register-file macros |
 | model/ | the transaction-level reference model and the two protocol models |
-| tb/ | the self-checking top-level testbench |
+| tb/ | the self-checking top-level testbench, as released, and the list of open items (tb/pending) |
 | constraints/ | the SDC of each mode (func, shift, capture, mbist) and of the flow |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, stream-out and ECO scripts |
 | tools/ | everything that names the four tools |
 | scripts/ | the project's own checks and their testbenches |
-| signoff/ | the sign-off configurations (routed layout, ECO round, and the settings they share), the locked limits and the open items |
+| signoff/ | the sign-off configurations of each grade (routed layout, ECO round, and the settings they share) and the locked limits |
 | tests/ | planted faults that show each own check failing |
-| handoff/ | the committed text views of the hand-off, each naming its generator |
+| handoff/ | the committed text views of each grade's hand-off (handoff/idmap, handoff/idmap_1g), each naming its generator |
 | runs/ | the runs table, run records and the layout picture |
