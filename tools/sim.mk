@@ -87,7 +87,7 @@ $(SIM_DIR)/monitors/rtl.log: $(call stamp,monitors-rtl,$(MONITOR_BENCH) $(RTL_FI
 	rm -f $@.new
 	@failed=0; \
 	for run in $(MONITOR_RUNS); do \
-	  echo "monitors: $$run with a monitor on each register file"; \
+	  echo "monitors: $$run with a monitor on each register file, core clock period $(CLOCK_PERIOD_NS) ns"; \
 	  poppy sim --top idmap_tb --timescale 1ns/1ps --seed 1 -Itb $(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS) \
 	    $(MONITOR_BENCH) +test=$$run +monitors +period_ns=$(CLOCK_PERIOD_NS) > $(@D)/$$run.log 2>&1 || true; \
 	  last=$$(grep '^BENCH' $(@D)/$$run.log | tail -n 1); \
@@ -113,7 +113,7 @@ WORKLOAD_THREADS := 4
 $(IR_DIR)/workload.vcd $(IR_DIR)/workload.log &: $(SIM_DIR)/cells/flavours.v \
     $(call stamp,workload-final,$(WORKLOAD_BENCH) $(FINAL_NETLIST) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(IR_DIR)
-	@echo "poppy: workload on the final netlist"
+	@echo "poppy: workload on the final netlist, core clock period $(CLOCK_PERIOD_NS) ns"
 	@poppy sim --top idmap_tb --timescale 1ns/1ps --seed 1 --threads $(WORKLOAD_THREADS) -Itb -nospecify \
 	  $(FINAL_NETLIST) $(MACRO_MODELS) $(SIM_DIR)/cells/flavours.v $(WORKLOAD_BENCH) +test=workload \
 	  +period_ns=$(CLOCK_PERIOD_NS) -vcd $(IR_DIR)/workload.vcd > $(IR_DIR)/workload.log 2>&1 \
