@@ -871,8 +871,9 @@ Open items
 * The 1 GHz grade is not signed off either. Its timing, layout, IR drop, DRC and LVS pass, but
   the testbench, held as released, fails two runs at 1.0 ns without a fault in the design: a
   BIST start meant to meet slots in use arrives after the reads have returned and runs. Its
-  gate-level runs, coverage and mutants are open for that reason, and its SS timing models read
-  three input hold arcs 14 to 16 ps pessimistically (verification plan, The 1 GHz grade).
+  gate-level runs, coverage and mutants are open for that reason, and its timing models read
+  three input hold arcs at SS 14 to 16 ps, and two at TT 11 ps, pessimistically (verification
+  plan, The 1 GHz grade).
 * The block is not signed off. The sign-off command ends with SIGNOFF OPEN, because the bench
   catches 23 of 30 drawn mutants against 26 asked. Every other check passed. The seven
   survivors and why no test at the ports sees them are in the verification plan (Mutants and

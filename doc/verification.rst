@@ -287,10 +287,12 @@ check has no passing bench at 1 GHz, and the own monitor check fails its ``mbist
 two planted faults can't be seen to turn a pass into a fail at that period. These items stand
 open for the 1 GHz grade in the pending list. At 800 MHz the same bench passes every run.
 
-The own timing-model check also fails at 1 GHz: three input hold arcs of the SS models
-(``ahb_hwdata[7]``, ``axi_rid[3]`` and ``axi_rid[4]``) are 14 to 16 ps pessimistic against the
-routed block, beyond the check's 10 ps. The model writer times one AO32 arc on each of those
-paths about 15 ps faster than the sign-off timer does. No arc is optimistic.
+The own timing-model check also fails at 1 GHz: 8 of its 8,414 arcs are pessimistic beyond the
+check's 10 ps. Three input hold arcs of each SS model, functional and shift (``ahb_hwdata[7]``,
+``axi_rid[3]`` and ``axi_rid[4]``), are 14 to 16 ps pessimistic against the routed block, and two
+of the TT functional model (``axi_rid[3]`` and ``axi_rid[4]``) 10.9 and 11.2 ps. The model writer
+times one AO32 arc on each of those paths faster than the sign-off timer does (about 15 ps at SS).
+No arc is optimistic, and every FF arc and every setup arc is within the tolerance.
 
 Sign-off
 ========
