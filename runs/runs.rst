@@ -29,6 +29,8 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`grade_1g_timing`      1 GHz, placed     +52.6     0    --     --        --       --
 :doc:`grade_1g_timing`      1 GHz, routed     +13.8     0    -38.2  --        0        --
 :doc:`signoff_1g`           1 GHz, sign-off   +15.1     0    +12.7  --        0        6,763
+:doc:`release_1.1`          800 MHz, release  +84.0     0    +12.2  --        0        6,783
+:doc:`release_1.1`          1 GHz, release    +15.1     0    +12.7  --        0        6,763
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
@@ -48,6 +50,10 @@ The routed row's hold figure is the flow's, on the one path that only the flow's
 check (:doc:`grade_1g_timing`); the sign-off row's are the sign-off command's. Its pictures,
 ``idmap_1g_placed.png`` and ``idmap_1g_routed.png``, are drawn by ``make picture picture-routed
 GRADE=idmap_1g`` from that grade's placed and final DEF.
+
+The :doc:`release_1.1` rows are the release builds of commit 9d20cce, one a grade, each on a
+fresh clone by ``make signoff``; their layouts equal the 800 MHz release 1.0 layout and the
+1 GHz sign-off row's, and their GDS the one built in a second clone.
 
 The rounds of the testbench against the sign-off command's mutants are recorded in
 :doc:`mutants`.

@@ -18,7 +18,11 @@ The picture is the 800 MHz grade's placed layout. Its routed layout
 
 ## Release 1.1
 
-Version 1.1 adds the 1 GHz grade beside the 800 MHz one. The RTL is unchanged, so the 800 MHz
+Version 1.1 is commit 9d20cce, tagged `v1.1`. It adds the 1 GHz grade beside the 800 MHz one.
+Each grade was built and judged from a clean checkout of that commit by `make signoff`, and
+judged against the release bars by `signoff run signoff/GRADE.toml --release` on a second clean
+checkout; both GDS files came out byte for byte equal in the two checkouts
+([runs/release_1.1.rst](runs/release_1.1.rst)). The RTL is unchanged, so the 800 MHz
 grade's layout is the one of release 1.0, built again with the same DEF and netlist. What
 changed for both grades: the core period of every constraint, own simulation and power view
 comes from the grade, each grade builds into `build/GRADE` with its views in `handoff/GRADE`, the
@@ -26,15 +30,19 @@ SLVT share of the final netlist is counted in `make signoff`, the GDS is written
 so that two builds give the same file, and the open items stand in one list, tb/pending.
 
 - 800 MHz grade: as in release 1.0. Everything is closed except the mutant score (23 of 30
-  against 26), so the sign-off command ends with SIGNOFF OPEN and the grade is **not signed
-  off**.
+  against 26), so the sign-off command ends with SIGNOFF OPEN (30 passed, open: mutants), the
+  release bars with SIGNOFF FAIL on the mutants alone, and the grade is **not signed off**.
+  Worst slacks +84.0 ps setup (capture, SS) and +12.2 ps hold (FF).
 - 1 GHz grade: timing closed at 1.0 ns in every mode at SS, TT and FF (setup +15.1 ps, hold
   +12.7 ps), with clocks, electrical rules, the layout, IR drop, DRC, LVS, equivalence and
   crossings passed, by the implementation alone. It is **not signed off**: the testbench, held
   as released, fails its `mbist` and `registers` runs at 1.0 ns without a fault in the design
   (a BIST start meant to meet slots in use arrives after the reads have returned, and runs), so
   its gate-level runs, coverage, mutants, the own monitor check and two planted faults of it
-  stay open; and the own timing-model check finds three SS hold arcs 14 to 16 ps pessimistic.
+  stay open; and the own timing-model check finds three SS hold arcs 14 to 16 ps and two TT
+  hold arcs 11 ps pessimistic. The sign-off command ends with SIGNOFF OPEN (26 passed; open:
+  bench, coverage, mutants, gatesim, faults), and the release bars with SIGNOFF FAIL on the
+  same five. SLVT is 4.1% of the final netlist and power 29.6 mW on the sustained run.
   Each item stands in [tb/pending](tb/pending) with its reason.
 
 ## Release 1.0
@@ -46,10 +54,12 @@ SIGNOFF OPEN, 30 checks passed, the mutant score open
 
 ## Targets and results, 800 MHz grade
 
-The figures come from the release build of 1.0 ([runs/release_1.0.rst](runs/release_1.0.rst)),
-whose layout this release rebuilds unchanged, except the final netlist's SLVT share, which
-`make check-slvt` counted on that rebuilt layout ([runs/grade_1g_timing.rst](runs/grade_1g_timing.rst)
-has the 800 MHz path classes of the same build).
+The figures come from the release build of 1.1 ([runs/release_1.1.rst](runs/release_1.1.rst)),
+whose netlist, parasitics and DEF equal those of release 1.0
+([runs/release_1.0.rst](runs/release_1.0.rst)) and whose 21 recorded figures equal 1.0's; the
+final netlist's SLVT share is counted by `make check-slvt` in that build
+([runs/grade_1g_timing.rst](runs/grade_1g_timing.rst) has the 800 MHz path classes of the same
+layout).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -74,9 +84,10 @@ has the 800 MHz path classes of the same build).
 
 ## Targets and results, 1 GHz grade
 
-The figures come from the whole sign-off of the 1 GHz layout on a fresh clone of commit 014c3c6
-([runs/signoff_1g.rst](runs/signoff_1g.rst)), and the path classes and flow figures from
-[runs/grade_1g_timing.rst](runs/grade_1g_timing.rst). Every target other than the core clock is
+The figures come from the release build of 1.1 ([runs/release_1.1.rst](runs/release_1.1.rst)),
+whose 21 recorded figures equal those of the whole sign-off with `--record` on a fresh clone of
+commit 014c3c6 ([runs/signoff_1g.rst](runs/signoff_1g.rst), which has the worst paths by mode),
+and the path classes and flow figures from [runs/grade_1g_timing.rst](runs/grade_1g_timing.rst). Every target other than the core clock is
 the 800 MHz grade's.
 
 | Target | Specification | Measured |
@@ -112,8 +123,9 @@ estimates. What is open stands in [tb/pending](tb/pending). Known weaknesses:
   testbench, gate-level, coverage and mutant items and its monitor check's `mbist` run stay
   open, and the two planted faults of the monitor check can't be shown failing at that period.
 - The 1 GHz grade's SS timing models read three input hold arcs 14 to 16 ps lower than the
-  sign-off timer reads the block, because the layout tool's model writer times one AO32 arc about
-  15 ps faster; the check allows 10 ps of pessimism. OpenROAD's own model writer was worse.
+  sign-off timer reads the block, and its TT functional model two arcs 11 ps lower, because the
+  layout tool's model writer times one AO32 arc faster (about 15 ps at SS); the check allows
+  10 ps of pessimism. OpenROAD's own model writer was worse.
 - At 1 GHz the flow's hold repair leaves -38.2 ps on the core reset into the fabric side's
   reset synchronizer, a path that only the flow's constraints check; every sign-off mode exempts
   it from hold, and the sign-off hold check passed.
