@@ -86,6 +86,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/idmap_$(mode).sdc
 HANDOFF_MODELS := $(foreach corner,ss tt ff,$(HANDOFF_DIR)/idmap_func_$(corner).lib) \
   $(foreach corner,ss ff,$(HANDOFF_DIR)/idmap_shift_$(corner).lib)
 HANDOFF_ABSTRACT := $(HANDOFF_DIR)/idmap.lef
+VIEW_TIMING_TCL := tools/views_timing.tcl
 HANDOFF_NETLIST := $(HANDOFF_DIR)/idmap.v
 
 # Run one view session and show its progress, or the end of a failed log
@@ -101,11 +102,11 @@ endef
 $(HANDOFF_DIR)/idmap_%.sdc: $(FINAL_DB) $(CONSTRAINTS) $(DESIGN) flow/views_sdc.tcl
 	$(call run_view,VIEW_MODE=$*,views_sdc,$*)
 
-$(HANDOFF_DIR)/idmap_func_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/idmap_func.sdc flow/views.tcl
-	$(call run_view,VIEW_MODE=func VIEW_CORNER=$*,views,func_$*)
+$(HANDOFF_DIR)/idmap_func_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/idmap_func.sdc flow/views.tcl $(VIEW_TIMING_TCL)
+	$(call run_view,VIEW_MODE=func VIEW_CORNER=$* VIEW_TIMING_TCL=$(VIEW_TIMING_TCL),views,func_$*)
 
-$(HANDOFF_DIR)/idmap_shift_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/idmap_shift.sdc flow/views.tcl
-	$(call run_view,VIEW_MODE=shift VIEW_CORNER=$*,views,shift_$*)
+$(HANDOFF_DIR)/idmap_shift_%.lib: $(FINAL_DB) $(HANDOFF_DIR)/idmap_shift.sdc flow/views.tcl $(VIEW_TIMING_TCL)
+	$(call run_view,VIEW_MODE=shift VIEW_CORNER=$* VIEW_TIMING_TCL=$(VIEW_TIMING_TCL),views,shift_$*)
 
 $(HANDOFF_ABSTRACT) $(HANDOFF_NETLIST) &: $(FINAL_DB) flow/abstract.tcl
 	$(call run_view,,abstract,final)
