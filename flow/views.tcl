@@ -34,6 +34,11 @@ file delete $ideal_path
 
 # Time the built tree on the extracted wires
 read_spef $results/6_final.spef
+
+# Apply the timing settings that make the model agree with the sign-off timer
+if {[info exists ::env(VIEW_TIMING_TCL)]} {
+  source $::env(VIEW_TIMING_TCL)
+}
 write_timing_model -library_name idmap_${mode}_$corner -cell_name idmap $model.raw
 
 # Name the generator and the mode on the first line, in place of the tool's stamp
