@@ -265,3 +265,45 @@ implementation and the grade's limits. Findings SG-01 to SG-05 are fixed in the 
      - Each grade's views lie in a folder of their own (``handoff/idmap`` and
        ``handoff/idmap_1g``), compared by that grade's own ``[[rebuilt]]`` entries.
      - The rebuilt check of each grade's whole sign-off in the release record (Release 1.1)
+
+Findings of release 1.1's own sign-off
+======================================
+
+Two items that the whole sign-off of the 1 GHz grade in release 1.1 found in its records.
+Neither changes the RTL, the constraints or a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R11-01
+     - high
+     - The testbench's start with slots in use (``mbist`` and ``registers`` runs) gave four
+       reads 300 core cycles of slave latency. At 1.0 ns they returned before the TAP's IR and
+       DR scans at 50 MHz reached the core, so the start found free slots and ran, as the
+       interface specification says, and the bench, which expects a refusal, failed. Gate-level
+       runs, coverage, mutants and two monitor faults failed with it.
+     - The slave holds the four reads until the refusal has been read, at any period, and the
+       bench asserts that all four are still outstanding when it judges the refusal. The other
+       waits in core cycles that stand for TCK or fabric time were read for the same fault
+       (verification plan, Waits and their margins).
+     - ``mbist`` and ``registers`` at 1.25 ns and 1.0 ns, with the slow and stopped core clock
+       cases of ``registers`` and ``tck``; the planted fault ``busy_start_accepted`` (a start
+       accepted with slots in use), which the faults check of each grade runs at its period
+   * - R11-02
+     - medium
+     - The 1 GHz timing models held 8 of 8,414 hold arcs 10.9 to 16.2 ps more pessimistic than
+       the routed block, against the model check's 10 ps.
+     - The cause is one AO32 arc (A2 and A3 on one net, on the paths from ``axi_rid[3]``,
+       ``axi_rid[4]`` and ``ahb_hwdata[7]``). The model writer and the sign-off timer use the
+       same input slew (47.9 ps), load (0.530 fF) and table point (44.7 ps at SS), but the
+       layout tool took a further 16.0 ps off the min delay for inputs that switch together.
+       The view sessions now time such inputs one by one, as the sign-off timer does. The
+       tolerance is unchanged.
+     - ``make check-models`` at both grades: every arc within 1.5 ps of the routed block, the
+       most optimistic 0.2 ps (before: 16.2 ps pessimistic at 1 GHz, 7.4 ps at 800 MHz)
