@@ -105,6 +105,39 @@ $(SIM_DIR)/monitors/rtl.log: $(call stamp,monitors-rtl,$(MONITOR_BENCH) $(RTL_FI
 .PHONY: check-monitors
 check-monitors: $(SIM_DIR)/monitors/rtl.log
 
+# The two bench runs that start BIST with slots in use, on the RTL at the grade's period: the
+# mbist run, and the registers run with a stuck bit. A run passes when its last bench line is
+# BENCH PASS and no BENCH FAIL was printed; a crash or a missing line fails. The loop is not
+# echoed, so that its text is never taken for a verdict.
+BUSY_START_RUNS := mbist registers
+BUSY_START_STUCK := u_rob_5,127,41,1
+BUSY_START_BENCH := model/idmap_ref.sv tb/idmap_bench_pkg.sv tb/axi_slave.sv tb/l2_driver.sv \
+  tb/ahb_master.sv tb/tap_driver.sv tb/idmap_tb.sv
+
+$(SIM_DIR)/busy_start/rtl.log: $(call stamp,busy-start-rtl,$(BUSY_START_BENCH) $(RTL_FILES) $(MACRO_MODELS),$(SIM_VERSION) clock $(CLOCK_PERIOD_PS) ps)
+	@mkdir -p $(@D)
+	rm -f $@.new
+	@failed=0; \
+	for run in $(BUSY_START_RUNS); do \
+	  case $$run in registers) extra=+stuck_macro=$(BUSY_START_STUCK) ;; *) extra= ;; esac; \
+	  echo "busy_start: +test=$$run$${extra:+ $$extra}, core clock period $(CLOCK_PERIOD_NS) ns"; \
+	  poppy sim --top idmap_tb --timescale 1ns/1ps --seed 1 -Itb $(RTL_FILES) $(MACRO_MODELS) $(KIT_MODELS) \
+	    $(BUSY_START_BENCH) +test=$$run $$extra +period_ns=$(CLOCK_PERIOD_NS) > $(@D)/$$run.log 2>&1 || true; \
+	  last=$$(grep '^BENCH' $(@D)/$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(@D)/$$run.log; then \
+	    echo "busy_start: PASS $$run at $(CLOCK_PERIOD_NS) ns" | tee -a $@.new; \
+	  else \
+	    grep 'BENCH FAIL' $(@D)/$$run.log | head -n 5 || true; \
+	    echo "busy_start: FAIL $$run at $(CLOCK_PERIOD_NS) ns" | tee -a $@.new; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ $$failed = 0 ]
+	mv $@.new $@
+
+.PHONY: check-busy-start
+check-busy-start: $(SIM_DIR)/busy_start/rtl.log
+
 # The sustained workload on the routed netlist, dumped for the IR estimate
 WORKLOAD_BENCH := model/idmap_ref.sv tb/idmap_bench_pkg.sv tb/axi_slave.sv tb/l2_driver.sv tb/ahb_master.sv \
   tb/tap_driver.sv tb/idmap_tb.sv
