@@ -56,4 +56,5 @@ fresh clone by ``make signoff``; their layouts equal the 800 MHz release 1.0 lay
 1 GHz sign-off row's, and their GDS the one built in a second clone.
 
 The rounds of the testbench against the sign-off command's mutants are recorded in
-:doc:`mutants`.
+:doc:`mutants`. The hand-off timing models of both grades were written again on the release 1.1
+layouts after the cause of the 1 GHz model check's misses was found (:doc:`timing_models`).
