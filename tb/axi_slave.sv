@@ -70,6 +70,7 @@ module axi_slave (
   int  w_stall_pct;
   bit  hold_ar;
   bit  hold_aw;
+  bit  hold_r;
   bit  ar_with_stray;
   bit  aw_with_stray;
   bit  hold_w;
@@ -115,6 +116,7 @@ module axi_slave (
     w_stall_pct = 0;
     hold_ar = 0;
     hold_aw = 0;
+    hold_r = 0;
     ar_with_stray = 0;
     aw_with_stray = 0;
     hold_w = 0;
@@ -223,6 +225,16 @@ module axi_slave (
     job.resp = 2'b00;
     writes.push_back(job);
   endtask
+
+  // Reads taken on AR that have not yet had a beat
+  function automatic int reads_parked();
+    int count;
+    count = 0;
+    foreach (reads[i]) begin
+      if (!reads[i].stray && !reads[i].started) count++;
+    end
+    return count;
+  endfunction
 
   function automatic bit idle();
     return reads.size() == 0 && writes.size() == 0 && wait_data.size() == 0 && write_beats.size() == 0 &&
@@ -386,10 +398,12 @@ module axi_slave (
         current_write = null;
       end
 
-      // Present an R beat
+      // Present an R beat. While hold_r is set, reads taken on AR stay parked whatever their
+      // latency, and only a burst that has begun goes on.
       stray_first = 0;
       if (!(rvalid && !rready)) begin
-        next_read = (current_read != null) ? current_read : pick_read();
+        next_read = current_read;
+        if (next_read == null && !hold_r) next_read = pick_read();
         if (next_read != null) begin
           if (!next_read.started && !next_read.stray) fill_read(next_read);
           next_read.started = 1;

@@ -38,6 +38,7 @@ module idmap_tb;
   end
 
   // TCK can be parked low between edges, as a tester or a debugger does
+  localparam real TCK_PERIOD_NS = 20.0;
   bit tck_park;
 
   initial begin
@@ -45,7 +46,7 @@ module idmap_tb;
     tck_park = 0;
     #(3.7ns);
     forever begin
-      #(10ns);
+      #(TCK_PERIOD_NS * 0.5ns);
       if (tap_tck == 1'b0 && tck_park) wait (!tck_park);
       tap_tck = ~tap_tck;
     end
@@ -376,6 +377,7 @@ module idmap_tb;
   int         limit_value;
   bit         limit_armed;
   longint     limit_since;
+  realtime    limit_time;
 
   // Monitor state
   int         low_edges;
@@ -429,6 +431,7 @@ module idmap_tb;
     limit_value = 0;
     limit_armed = 0;
     limit_since = 0;
+    limit_time = 0;
     low_edges = 0;
     high_edges = 0;
     ar_waiting = 0;
@@ -738,7 +741,7 @@ module idmap_tb;
 
       // Slot limit, once the value has crossed and the pools have come under it
       if (limit_value > 0) begin
-        if (!limit_armed && cycle - limit_since > 40 && model.reads_held_high() <= limit_value &&
+        if (!limit_armed && limit_crossed() && model.reads_held_high() <= limit_value &&
             model.writes_held_high() <= limit_value) begin
           limit_armed = 1;
         end
@@ -808,6 +811,35 @@ module idmap_tb;
       spent++;
     end
     if (spent >= limit) fail("the request channel did not take the queued commands");
+  endtask
+
+  // Reads that the slave takes on AR and parks unanswered, so that they hold their slots for as
+  // long as a test needs, at any clk period
+  task automatic park_reads(input int count);
+    int spent;
+    u_slave.hold_r = 1;
+    for (int i = 0; i < count; i++) void'(u_l2.read(3'(i), random_line()));
+    spent = 0;
+    while (model.reads_at_slave() < count && spent < 200) begin
+      @(posedge clk);
+      spent++;
+    end
+    if (spent >= 200) fail($sformatf("%0d of %0d reads reached the slave to be parked", model.reads_at_slave(), count));
+  endtask
+
+  function automatic void expect_parked(input int count, input longint returned, input string when);
+    if (model.reads_at_slave() != count || u_slave.reads_parked() != count || model.reads_returned != returned) begin
+      fail($sformatf("%s: %0d reads outstanding at the slave, %0d parked there, %0d returned, where %0d must be parked and none returned",
+                     when, model.reads_at_slave(), u_slave.reads_parked(), model.reads_returned - returned, count));
+    end
+  endfunction
+
+  task automatic release_reads(input int count, input longint returned, input string what);
+    u_slave.hold_r = 0;
+    drain(3000, what);
+    if (model.reads_returned != returned + count) begin
+      fail($sformatf("%0d of %0d parked reads returned after their release", model.reads_returned - returned, count));
+    end
   endtask
 
   // Registers
@@ -882,7 +914,17 @@ module idmap_tb;
     end
   endtask
 
-  // Slot limit, with the monitor's bound following it
+  // Slot limit, with the monitor's bound following it. A written limit reaches the core through a
+  // four-phase handshake with a two-stage synchronizer each way, so its crossing is counted in both
+  // clocks, as 40 clk cycles and 80 ns (16 fab_clk cycles). That covers a handshake still in flight.
+  function automatic bit limit_crossed();
+    return cycle - limit_since > 40 && $realtime - limit_time > 80ns;
+  endfunction
+
+  task automatic limit_settle();
+    while (!limit_crossed()) @(posedge clk);
+  endtask
+
   function automatic int effective_limit(bit [7:0] value);
     if (value == 0) return 1;
     if (int'(value) > slots_reset) return slots_reset;
@@ -897,8 +939,9 @@ module idmap_tb;
     end
     limit_value = limit;
     limit_since = cycle;
+    limit_time = $realtime;
     reg_write(REG_SLOT_LIMIT, {$urandom_range(0, 1) ? 24'hFFFFFF : 24'h0, value});
-    cycles(40);
+    limit_settle();
   endtask
 
   // Addresses
@@ -934,6 +977,12 @@ module idmap_tb;
     payload_seen = 0;
     limit_armed = 0;
     limit_since = cycle;
+    limit_time = $realtime;
+  endtask
+
+  // The fabric side takes the core reset through a two-stage synchronizer on fab_clk
+  task automatic fabric_sees_reset();
+    repeat (3) fab_edge();
   endtask
 
   task automatic core_reset_end(input bit queue_first);
@@ -1534,6 +1583,7 @@ module idmap_tb;
     note($sformatf("core reset with %s", model.outstanding_text()));
     core_reset_begin();
     cycles(16);
+    fabric_sees_reset();
     expect_error(REG_STATUS, 0, "STATUS");
     expect_error(REG_READ_LINES, 1, "READ_LINES");
     expect_register(REG_ID, ID_VALUE, "ID during core reset");
@@ -1547,6 +1597,7 @@ module idmap_tb;
     limit_value = 2;
     limit_armed = 0;
     limit_since = cycle;
+    limit_time = $realtime;
     max_reads_at_slave = 0;
     u_slave.read_latency = 100;
     for (int i = 0; i < 12; i++) void'(u_l2.read(3'(i), random_line()));
@@ -1643,7 +1694,8 @@ module idmap_tb;
     limit_value = expected;
     limit_armed = 0;
     limit_since = cycle;
-    cycles(40);
+    limit_time = $realtime;
+    limit_settle();
     max_reads_at_slave = 0;
     max_writes_at_slave = 0;
     u_slave.read_latency = 150;
@@ -1742,6 +1794,7 @@ module idmap_tb;
     // ERROR for core-domain registers during a core reset, others served
     core_reset_begin();
     cycles(16);
+    fabric_sees_reset();
     for (int i = 1; i < 8; i++) begin
       expect_error(read_only[i], 0, $sformatf("offset %h", read_only[i]));
       expect_error(read_only[i], 1, $sformatf("offset %h", read_only[i]));
@@ -1856,6 +1909,8 @@ module idmap_tb;
     bit ran;
     int bit_index;
     int runs_before;
+    longint returned;
+    longint mark;
 
     if (!stuck_planted) return;
     bit_index = fail_bit(stuck_name);
@@ -1877,15 +1932,16 @@ module idmap_tb;
     expect_stuck_result(bit_index, {"after a run with a stuck bit in ", stuck_name});
     if (bist_runs_seen - runs_before != 1) fail($sformatf("%0d runs for one start", bist_runs_seen - runs_before));
 
-    // A start refused as busy clears the results
-    u_slave.read_latency = 300;
-    for (int i = 0; i < 4; i++) void'(u_l2.read(3'(i), random_line()));
-    while (model.reads_at_slave() < 4) @(posedge clk);
+    // A start refused as busy clears the results and leaves ready alone
+    returned = model.reads_returned;
+    park_reads(4);
+    mark = cycles_ready_low;
     bist_request();
     bist_status(status);
+    expect_parked(4, returned, "start refused as busy");
     if (status !== 16'h0001) fail($sformatf("MBIST_STATUS %h after a start refused as busy, expected 0001", status));
-    u_slave.read_latency = 8;
-    drain(3000, "reads over a refused start");
+    if (cycles_ready_low != mark) fail("l2_req_ready dropped for a start refused as busy");
+    release_reads(4, returned, "reads over a refused start");
 
     // The next run finds it again
     bist_request();
@@ -1941,20 +1997,20 @@ module idmap_tb;
       end
     end
 
-    // Stop clk at each point of a read, then run it again
-    for (int delay = 0; delay < 12; delay++) begin
+    // Stop clk at each of its edges over the first three fab_clk cycles of a read, then run it again
+    for (int delay = 0; delay * clk_normal_period < 15.0; delay++) begin
       fork
         reg_read(REG_WRITE_LINES, value, error);
         begin
-          #(delay * 1.25ns);
+          #(delay * clk_normal_period * 1ns);
           clk_halt(1'(delay % 2));
           repeat (20) fab_edge();
           clk_resume();
         end
       join
       if (error || value !== model.write_lines) begin
-        fail($sformatf("WRITE_LINES read with clk stopped %0d ns into it gave %h, error %b", delay * 5 / 4, value,
-                       error));
+        fail($sformatf("WRITE_LINES read with clk stopped %0.2f ns into it gave %h, error %b",
+                       delay * clk_normal_period, value, error));
       end
     end
     note("core register reads held wait states while clk stopped and were served when it ran");
@@ -2013,6 +2069,19 @@ module idmap_tb;
     bist_select(IR_MBIST_CTRL);
     u_tap.dr_scan(1, 32'd1, out);
     if (out[0] !== 1'b0) fail("MBIST_CTRL captured 1");
+  endtask
+
+  // Wait for the march to close R, with a bound in TCK time since the start crosses from the TAP
+  task automatic wait_for_run(input string when);
+    realtime since;
+    since = $realtime;
+    while (axi_rready === 1'b1) begin
+      @(posedge clk);
+      if ($realtime - since > 100 * TCK_PERIOD_NS * 1ns) begin
+        fail({"no run closed R ", when});
+        return;
+      end
+    end
   endtask
 
   // Follow a run through STATUS; between two polls that both see it running, every ready stays low
@@ -2165,10 +2234,14 @@ module idmap_tb;
     bit [39:0] pool [];
     int passes;
     int refusals;
+    int runs_before;
+    int resets_before;
     int selects;
     int hold_delay;
+    real launch_cycles;
     longint select_cycle;
     longint mark;
+    longint returned;
     bit [3:0] unused_codes [6];
     unused_codes = '{4'b0000, 4'b0101, 4'b1010, 4'b0111, 4'b1110, IR_BYPASS};
 
@@ -2235,9 +2308,11 @@ module idmap_tb;
     if (!hold_run_seen || hold_cycles == 0) fail("no hold of the request channel ahead of the run");
     hold_delay = int'(hold_start_cycle - select_cycle);
     note($sformatf("the request channel closed %0d cycles after Select-DR", hold_delay));
-    if (hold_delay < 40 || hold_delay > 200) begin
-      fail($sformatf("hold %0d cycles after Select-DR, outside the sweep's reach", hold_delay));
-      hold_delay = 80;
+    launch_cycles = 6.0 * TCK_PERIOD_NS / clk_normal_period;
+    if (hold_delay < launch_cycles + 2 || hold_delay > launch_cycles + 8 || hold_delay < 32) begin
+      fail($sformatf("hold %0d cycles after Select-DR, where the start launches %0.1f cycles after it", hold_delay,
+                     launch_cycles));
+      hold_delay = int'(launch_cycles) + 4;
     end
     expect_pass(status, "first run");
     note($sformatf("the run kept R closed for %0d cycles", last_run_cycles));
@@ -2246,17 +2321,16 @@ module idmap_tb;
     drain(5000, "traffic after BIST");
     note("BIST passed on all macros, traffic after it checked");
 
-    // A start with slots in use is refused at once and leaves ready alone
-    u_slave.read_latency = 300;
-    for (int i = 0; i < 4; i++) void'(u_l2.read(3'(i), random_line()));
-    while (model.reads_at_slave() < 4) @(posedge clk);
+    // A start with slots in use is refused at once, clears the results and leaves ready alone
+    returned = model.reads_returned;
+    park_reads(4);
     mark = cycles_ready_low;
     bist_request();
     bist_status(status);
-    if (status[1:0] !== 2'b01) fail($sformatf("start with slots in use gave status %h", status));
+    expect_parked(4, returned, "start with slots in use");
+    if (status !== 16'h0001) fail($sformatf("start with slots in use gave status %h, expected 0001", status));
     if (cycles_ready_low != mark) fail("l2_req_ready dropped for a start refused as busy");
-    u_slave.read_latency = 8;
-    drain(3000, "reads held over a refused start");
+    release_reads(4, returned, "reads held over a refused start");
     note("start with slots in use refused as busy");
 
     // Start swept across a read, a line write with a read on each later beat, and a line write
@@ -2316,16 +2390,37 @@ module idmap_tb;
     drain(5000, "traffic after a TAP reset abort");
     note("TAP reset aborted the run");
 
-    // A status scan during a run leaves it going; five TMS-high edges reach Test-Logic-Reset and abort it
+    // A status scan during a run leaves it going, and the run passes
     bist_window = 1;
+    runs_before = bist_runs_seen;
     bist_request();
     cycles(100);
     bist_status(status);
     if (status[3:0] !== 4'b0010) fail($sformatf("MBIST_STATUS during a run reads %h", status));
-    expect_running(1, "after a status scan during the run");
-    u_tap.reset_by_tms();
+    bist_wait(ran, 30000);
+    bist_status(status);
+    expect_pass(status, "after a status scan during the run");
+    if (bist_runs_seen - runs_before != 1) fail($sformatf("%0d runs for a start with a status scan during the run",
+                                                            bist_runs_seen - runs_before));
+
+    // Five TMS-high edges reach Test-Logic-Reset and abort a run. The reset follows the start at
+    // once, because a status scan and a register read ahead of it outlast a run at 1 GHz.
+    runs_before = bist_runs_seen;
+    bist_request();
+    wait_for_run("before the TMS reset");
+    resets_before = u_tap.logic_resets;
+    fork
+      u_tap.reset_by_tms();
+      begin
+        wait (u_tap.logic_resets != resets_before);
+        if (axi_rready === 1'b1) fail("the run had ended when TMS reached Test-Logic-Reset, so no abort was tried");
+      end
+    join
     cycles(60);
     expect_running(0, "after Test-Logic-Reset by TMS");
+    bist_status(status);
+    if (status !== 16'h0) fail($sformatf("MBIST_STATUS %h after a run aborted by Test-Logic-Reset by TMS", status));
+    if (bist_runs_seen != runs_before) fail("the run aborted by Test-Logic-Reset by TMS went on to a full run");
     bist_window = 0;
     random_commands(40, 50, 10, 0, pool);
     drain(5000, "traffic after a TMS reset abort");

@@ -18,6 +18,7 @@ module tap_driver (
   int         failures;
   int         dr_selects;
   int         dr_updates;
+  int         logic_resets;
 
   initial begin
     state = TEST_LOGIC_RESET;
@@ -25,6 +26,7 @@ module tap_driver (
     failures = 0;
     dr_selects = 0;
     dr_updates = 0;
+    logic_resets = 0;
     tms = 1;
     tdi = 0;
   end
@@ -70,6 +72,7 @@ module tap_driver (
         end
       end
       if (next_state(state, tms) == UPDATE_DR) dr_updates <= dr_updates + 1;
+      if (next_state(state, tms) == TEST_LOGIC_RESET && state != TEST_LOGIC_RESET) logic_resets <= logic_resets + 1;
       state <= next_state(state, tms);
     end
   end
