@@ -18,8 +18,9 @@ every port from bench models:
   its own transfers,
 * an AXI4 slave with a memory of configurable latency, random ready stalls, out-of-order
   responses across IDs, interleaved R beats, error and stray injection, a mode that serves
-  one transaction at a time and holds ARREADY until WLAST, and a device model with a
-  read-to-clear register at offset 8,
+  one transaction at a time and holds ARREADY until WLAST, a hold that parks the reads it
+  has taken without answering them, and a device model with a read-to-clear register at
+  offset 8,
 * an AHB-Lite master on ``fab_clk``,
 * a TAP driver on ``tap_tck`` that samples TDO on the rising edge, with TCK that the bench can
   park low between any two edges,
@@ -126,8 +127,9 @@ Runs
    * - ``mbist``
      - BIST through the TAP on all 11 macros passing, with the March window on the first and
        last runs, the start swept over core cycles around a read and a line write (DR-08,
-       M-1), a start with slots in use reporting busy at once (case 4), a TAP reset abort, and
-       an IR scan from the first TCK edge after TRST (DR-06). The sweep also crosses a line write
+       M-1), a start with four reads parked at the slave reporting busy at once (case 4), a
+       status scan during a run, aborts by TRST, by TMS and by a core reset, and an IR scan from
+       the first TCK edge after TRST (DR-06). The sweep also crosses a line write
        without riding reads, and ``l2_req_ready`` is checked at every edge of each start against
        the reference model.
      -
@@ -170,6 +172,91 @@ READ_LINES read return the WRITE_LINES value. The core captured the cut read jus
 next read started, and the fabric took that acknowledge as the answer to the new request. A copy of the RTL whose intake reads empty while a
 line write's last beat is still in the west register fails the ``mbist`` ready check at four
 steps of the sweep.
+
+Waits and their margins
+-----------------------
+
+The bench is one for both grades, so only ``clk`` changes its period between them, while
+``fab_clk`` and TCK keep 5 and 20 ns. A wait for something that the TAP or the fabric does is
+therefore an event that the bench sees, a count of that clock's edges or a time, each with a
+watchdog. A count of ``clk`` cycles stands where it covers the other clock's part at least twice
+over at 1.0 ns, or where it counts the core's own work, such as a run of about 780 ``clk`` cycles.
+
+The start with slots in use needed this most. It used to give four reads 300 cycles of slave
+latency, while the start takes about 350 ns of TCK scans to reach the core. The start came 20 ns
+before the first R beat at 1.25 ns and 56 ns after it at 1.0 ns, where it then ran. The slave
+now parks the four reads after their AR until the bench has read the refusal, and the bench
+fails the run unless all four are still outstanding at the slave, with no beat returned, when
+it judges MBIST_STATUS. The planted fault of ``make check-busy-start`` (Own scripts) fails both
+runs at both periods.
+
+The table gives each wait across clocks with what it left to spare before the change, or what
+it measured. A negative figure means that the event came too late. The waits of the slow and
+stopped ``clk`` cases count TCK edges, ``fab_clk`` edges or cycles of the slow clock itself, so
+they do not depend on the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 14 14 16
+
+   * - Wait (run)
+     - What must have happened
+     - At 1.0 ns
+     - At 1.25 ns
+     - Now
+   * - 300 cycles of read latency at a start with slots in use (``mbist``, ``registers``)
+     - The start reaches the core before a read returns
+     - -56 ns
+     - +20 ns
+     - Reads parked until the refusal is read
+   * - 100 cycles, a status scan and a STATUS read before a TMS reset (``mbist``)
+     - Test-Logic-Reset while the run goes on
+     - -13 ns, so no abort was tried
+     - +160 ns
+     - Reset once R closes, +705 and +900 ns, checked at Test-Logic-Reset
+   * - Hold 40 to 200 cycles after Select-DR (``mbist``)
+     - The start launched six TCK periods after Select-DR
+     - 124 cycles, in the window
+     - 99 cycles, in the window
+     - Six TCK periods and 2 to 8 cycles
+   * - Twelve ``clk`` stops 1.25 ns apart in a read (``registers``)
+     - A stop at each ``clk`` edge of the first three ``fab_clk`` cycles
+     - One edge in five missed
+     - Every edge
+     - One stop a ``clk`` period over 15 ns, 15 and 12 stops
+   * - 16 cycles into a core reset (``registers``, ``resets``)
+     - The fabric has taken the reset before an access that must end with ERROR
+     - +7.2 ns
+     - +9.5 ns
+     - 16 cycles and 3 ``fab_clk`` edges
+   * - 40 cycles after a slot limit is written (every run that sets one)
+     - The limit has crossed to the core, seen to take up to 23 ns, before the monitor bounds
+       the pools with it
+     - +19 ns
+     - +27 ns
+     - 40 cycles and 80 ns
+   * - 100 or 300 cycles after a start, then a status scan (``mbist``, ``tck``, ``registers``)
+     - Capture-DR inside the run
+     - +464 ns, +263 ns
+     - +647 ns, +387 ns
+     - Kept
+   * - 200 cycles after a start, then a STATUS read, TRST or a core reset (``mbist``, ``tck``)
+     - The run under way, about 30 cycles after the scan, and still going at the read
+     - +570 ns
+     - +716 ns
+     - Kept
+   * - 20 or 40 cycles after a core reset ends, then a STATUS read (``registers``, ``mbist``)
+     - The fabric sees the core running, 8 to 12 ns after ``rst_n`` rises
+     - +16 ns, +29 ns
+     - +18 ns, +39 ns
+     - Kept
+
+The ``resets`` run gives a fabric reset 300 cycles to bring ``SLOTS`` back to the core, which it
+does 23 ns after the reset ends. The aborts wait 60 to 1,500 cycles after a TAP reset, and the
+core takes the reset within 4 cycles. A start shows running within 31 cycles of its scan, well
+inside the 400 cycles after which a poll takes it as refused. These waits are kept. The 100
+cycles before a parked status scan in ``tck`` put its Capture-DR about 260 cycles into the run
+at 1.25 ns and 310 at 1.0 ns, and the 1,500 cycles of a parked TCK outlast a run at any period.
 
 Tests from the model check
 --------------------------
@@ -238,6 +325,11 @@ fail once on a planted fault, which the sign-off configuration records.
      - SLVT cells are at most 25% of instances, in the synthesized, placed and final netlists
        of each grade.
      - Every regular cell of the final netlist made SLVT
+   * - Busy BIST start (``make check-busy-start``)
+     - The ``mbist`` run and the ``registers`` run with a stuck bit, on the RTL at the grade's
+       core period: a start with four reads parked at the slave is refused as busy, leaves
+       ``l2_req_ready`` alone and clears the results.
+     - A start accepted with slots in use
    * - Register-file monitors (``make check-monitors``)
      - The ``mbist``, ``tck`` and ``resets`` runs with a monitor on each register file: March
        C- order in BIST runs, and port clocks on every edge in scan mode (above).
@@ -275,17 +367,17 @@ Every check above and the sign-off command run for each grade, ``make signoff
 GRADE=idmap_1g`` for the 1 GHz one, with the testbench at ``+period_ns=1.0``. The RTL is one for
 both grades, so the bench, coverage and mutants of CI run at 800 MHz alone.
 
-The testbench is held as released, and at 1.0 ns two of its runs fail without a fault in the
-design. In the ``mbist`` and ``registers`` runs a BIST start is meant to meet slots in use:
-four reads get 300 core cycles of slave latency, and the start then comes through the TAP. At
-1.25 ns those cycles last 375 ns and the start arrives first; at 1.0 ns they last 300 ns, the
-reads return before the start crosses into the core, and the start runs, as the interface
-specification says for free slots. The bench expects a refusal, so the ``mbist`` run fails on
-ready held low by the run outside its BIST window, and the ``registers`` run reads MBIST_STATUS
-0002 where it expects 0001. The same two runs then fail in gate-level simulation, the mutant
-check has no passing bench at 1 GHz, and the own monitor check fails its ``mbist`` run, so its
-two planted faults can't be seen to turn a pass into a fail at that period. These items stand
-open for the 1 GHz grade in the pending list. At 800 MHz the same bench passes every run.
+The testbench passes every run at 1.0 ns as it does at 1.25 ns, in the sign-off command and in
+the project's simulator, since its waits across clocks no longer rest on the core period (Waits
+and their margins). Release 1.1 was built with the bench before that change, whose start with slots
+in use ran at 1.0 ns and failed the ``mbist`` and ``registers`` runs, so that build left the
+grade's bench, gate-level runs, coverage, mutants and the own monitor check open. With the
+current bench, ``make bench GRADE=idmap_1g`` measures 99.8% of lines and of branches and 23 of
+30 mutants over all modules and 20 of 20 in control logic. The draw, every verdict and the seven
+survivors equal those at 800 MHz. The own monitor check passes its three runs at 1.0 ns, and
+each of its two planted faults turns that into a fail (``mbist`` and ``tck`` for writes in the
+last element, ``resets`` for clock gates closed in scan mode). The gate-level runs have not been
+run again at 1.0 ns.
 
 The own timing-model check also fails at 1 GHz: 8 of its 8,414 arcs are pessimistic beyond the
 check's 10 ps. Three input hold arcs of each SS model, functional and shift (``ahb_hwdata[7]``,
