@@ -93,7 +93,7 @@ $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIB
 	@mkdir -p $(@D)
 	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@ $(CLOCK_PERIOD_PS)
 
-.PHONY: synth views floorplan place equivalence bench early early-synth check check-slvt model ci signoff signoff-run eco-signoff clean
+.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt model ci signoff signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -103,6 +103,10 @@ views: $(MACRO_POWER_LIBS) $(MACRO_LEF_VIEW)
 # Testbench, coverage and mutants on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# Testbench alone at the grade's core period
+bench-only:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench-only
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF) views
@@ -135,10 +139,11 @@ run_steps = passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The 800 MHz grade's bench and layout steps, then the 1 GHz grade through placement. The bench,
-# coverage and mutants run at 800 MHz only, since the RTL is one for both grades.
+# The 800 MHz grade's bench and layout steps, then the 1 GHz grade's bench and its flow through
+# placement. Coverage and mutants run at 800 MHz only, since the RTL is one for both grades. The
+# bench runs at both periods, because its waits across clocks must hold at either.
 CI_STEPS := bench place equivalence early check
-CI_GRADE_STEPS := place equivalence early check
+CI_GRADE_STEPS := bench-only place equivalence early check
 ci:
 	@$(call run_steps,$(CI_STEPS) $(foreach step,$(CI_GRADE_STEPS),grade-1g-$(step)),ci)
 
