@@ -805,7 +805,8 @@ Timing models
 The models are written from the final database with its extracted parasitics, one mode and
 corner per session, because a session with several corners gives the fast model the slow
 clock-to-output delays. Each is written from its mode's SDC without ``set_driving_cell``, so
-its arcs assume an ideal input drive and carry no driver delay. The first line of each file
+its arcs assume an ideal input drive and carry no driver delay. The inputs of a gate that
+carry one signal are timed one by one, as the sign-off timer times them. The first line of each file
 names the mode that it represents. No model is written for capture or BIST. Time those modes
 on the netlist and parasitics with their SDC.
 
@@ -843,9 +844,11 @@ planted fault.
        of each model in a wrapper netlist, with the same port constraints. The setup and hold
        slack of each port must agree, with the model at most 2 ps optimistic and 10 ps
        pessimistic.
-     - 5 models, 8,414 arcs within the tolerance. The largest difference is 7.4 ps at SS,
-       5.0 ps at TT and 3.9 ps at FF, with the model on the pessimistic side. Fails on a hold
-       arc made 30 ps optimistic.
+     - 5 models, 8,414 arcs within the tolerance at each grade. The largest difference is
+       1.5 ps at SS, 0.9 ps at TT and 0.6 ps at FF at 800 MHz, and 0.9, 0.8 and 0.6 ps at 1 GHz,
+       with no arc more than 0.2 ps optimistic (models written again on the same layouts, Timing
+       models and the sign-off timer, in the run records). Fails on a hold arc made 30 ps
+       optimistic.
    * - ``make check-abstract``
      - Holds the abstract to the final DEF and GDS: size, pin names and count, pin layers,
        edges and shapes, and blocked layers.
@@ -868,12 +871,8 @@ macros empty.
 Open items
 ==========
 
-* The 1 GHz grade is not signed off either. Its timing, layout, IR drop, DRC and LVS pass, but
-  the testbench, held as released, fails two runs at 1.0 ns without a fault in the design: a
-  BIST start meant to meet slots in use arrives after the reads have returned and runs. Its
-  gate-level runs, coverage and mutants are open for that reason, and its timing models read
-  three input hold arcs at SS 14 to 16 ps, and two at TT 11 ps, pessimistically (verification
-  plan, The 1 GHz grade).
+* The 1 GHz grade is not signed off either. The bench passes every run at 1.0 ns, and the
+  grade's mutant score is 23 of 30 as at 800 MHz, with the same seven survivors.
 * The block is not signed off. The sign-off command ends with SIGNOFF OPEN, because the bench
   catches 23 of 30 drawn mutants against 26 asked. Every other check passed. The seven
   survivors and why no test at the ports sees them are in the verification plan (Mutants and

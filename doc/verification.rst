@@ -118,7 +118,8 @@ Runs
      - Every AHB-Lite register, ERROR during a core reset, the slot-limit crossing, and a
        fabric reset during a pending limit write (second review, case 3). Core registers read
        with ``clk`` at 80 and 320 ns, a read that holds wait states while ``clk`` is stopped,
-       ``clk`` stopped at each point of a read, and a one-cycle fabric reset at every
+       ``clk`` stopped at each of its edges over the first 15 ns of a read, and a one-cycle
+       fabric reset at every
        ``fab_clk`` cycle of a read with ``clk`` slow, after which the next read must return its
        own register. With ``+stuck_macro``, BIST on a stuck bit in ``u_rob_5`` reports done with
        that fail bit alone at every status read, a start refused as busy clears it, and the next
@@ -365,7 +366,8 @@ The 1 GHz grade
 
 Every check above and the sign-off command run for each grade, ``make signoff
 GRADE=idmap_1g`` for the 1 GHz one, with the testbench at ``+period_ns=1.0``. The RTL is one for
-both grades, so the bench, coverage and mutants of CI run at 800 MHz alone.
+both grades, so coverage and mutants in CI run at 800 MHz alone, while CI runs the bench at both
+periods.
 
 The testbench passes every run at 1.0 ns as it does at 1.25 ns, in the sign-off command and in
 the project's simulator, since its waits across clocks no longer rest on the core period (Waits
@@ -379,12 +381,12 @@ each of its two planted faults turns that into a fail (``mbist`` and ``tck`` for
 last element, ``resets`` for clock gates closed in scan mode). The gate-level runs have not been
 run again at 1.0 ns.
 
-The own timing-model check also fails at 1 GHz: 8 of its 8,414 arcs are pessimistic beyond the
-check's 10 ps. Three input hold arcs of each SS model, functional and shift (``ahb_hwdata[7]``,
-``axi_rid[3]`` and ``axi_rid[4]``), are 14 to 16 ps pessimistic against the routed block, and two
-of the TT functional model (``axi_rid[3]`` and ``axi_rid[4]``) 10.9 and 11.2 ps. The model writer
-times one AO32 arc on each of those paths faster than the sign-off timer does (about 15 ps at SS).
-No arc is optimistic, and every FF arc and every setup arc is within the tolerance.
+The own timing-model check failed at 1 GHz in release 1.1 on 8 of its 8,414 arcs, input hold
+arcs 10.9 to 16.2 ps more pessimistic than the routed block. The layout tool timed one AO32 cell
+on those paths, with two inputs on one net, as switching together, which the sign-off timer does
+not. The models are now written with such inputs timed one by one, and every arc of both grades
+lies within 1.5 ps of the routed block, none more than 0.2 ps optimistic (Timing models and the
+sign-off timer, in the run records).
 
 Sign-off
 ========
@@ -396,7 +398,7 @@ the layout, the power grid and static IR drop, and DRC and LVS. The timing repor
 DR-10 (``tap_tdo``), DR-11 (no path from an AXI ready to ``l2_req_ready``) and DR-13
 (``axi_wdata``). The power run on the ``workload`` window covers DR-12.
 
-CI runs the testbench through the sign-off command, and for each grade the flow through
+CI runs the testbench through the sign-off command at both periods, and for each grade the flow through
 placement, the equivalence check of the placed netlist, the early sign-off check of the placed
 design, and the floorplan and SLVT checks. ``make signoff`` rebuilds the final layout from a clean
 checkout and runs the whole sign-off with the own scripts.

@@ -119,13 +119,15 @@ estimates. What is open stands in [tb/pending](tb/pending). Known weaknesses:
   register files' pins, which the sign-off bench may not watch, and the own monitor check
   (`make check-monitors`) catches both. Four times the sign-off command's default time-outs
   (`patience`) decided none of the seven, since the proofs' CPU limits did not change with it.
-- The testbench is held as released and has a gap at 1.0 ns (above), so the 1 GHz grade's
-  testbench, gate-level, coverage and mutant items and its monitor check's `mbist` run stay
-  open, and the two planted faults of the monitor check can't be shown failing at that period.
-- The 1 GHz grade's SS timing models read three input hold arcs 14 to 16 ps lower than the
-  sign-off timer reads the block, and its TT functional model two arcs 11 ps lower, because the
-  layout tool's model writer times one AO32 arc faster (about 15 ps at SS); the check allows
-  10 ps of pessimism. OpenROAD's own model writer was worse.
+- The testbench's status scans during a BIST run rely on a run lasting about 780 core cycles
+  against the 13 TCK periods a scan takes to reach Capture-DR, which holds down to a core period
+  of about 0.4 ns; the clock-stop sweep of the `registers` run stops `clk` at each of its edges
+  over the first 15 ns of a register read, about half of it
+  ([doc/verification.rst](doc/verification.rst), Waits and their margins).
+- The timing models, like the sign-off timer, time the inputs of a gate that carry one signal
+  one by one. The layout tool reads such an AO32 arc on the paths from `axi_rid[3]`,
+  `axi_rid[4]` and `ahb_hwdata[7]` up to 16 ps faster when its two inputs switch together
+  ([runs/timing_models.rst](runs/timing_models.rst)).
 - At 1 GHz the flow's hold repair leaves -38.2 ps on the core reset into the fabric side's
   reset synchronizer, a path that only the flow's constraints check; every sign-off mode exempts
   it from hold, and the sign-off hold check passed.
@@ -154,7 +156,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, coverage and mutants on the RTL, and for each grade the flow through
+It runs the testbench, coverage and mutants on the RTL, the testbench again at the 1 GHz grade's
+period, and for each grade the flow through
 placement with scan stitched, the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed design and the floorplan and scan check.
 
