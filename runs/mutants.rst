@@ -44,3 +44,22 @@ to 22 of 30. The parked-TCK tests caught no further mutant. At d119652:
 
 The eight survivors and why no test at the ports sees them are listed in the verification plan
 (Mutants and coverage). The design was not changed for any of them.
+
+Bench at both periods
+---------------------
+
+The bench of release 1.1.1 holds its busy BIST start at any core period and tests the TMS abort
+while the run goes on. ``make bench`` ran it against the same draw at both periods (800 MHz from
+14:39 to 14:51 UTC, 1 GHz from 14:51 to 15:03 UTC, at four jobs each):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 409 s
+   PASS  coverage     3 of 3 items passed, 410 s
+   OPEN  mutants      1 of 2 items passed, 704 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
+The 1 GHz run caught the same 23 mutants, left the same seven survivors and reached 20 of 20 in
+control logic, as at 800 MHz. Its bench and coverage items failed only on pending rows with
+nothing left under them, which were then removed. The release builds of both grades gave the
+same figures (:doc:`release_1.1.1`).

@@ -25,12 +25,14 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`layout_timing`, 4th    routed            +82.0     0    +12.0  --        0        --
 :doc:`signoff_whole`, 3rd    whole sign-off    +82.0     0    +12.0  --        0        6,770
 :doc:`signoff_whole`, 4th    whole sign-off    +84.0     0    +12.2  --        0        6,783
-:doc:`release_1.0`          release build     +84.0     0    +12.2  --        0        6,783
-:doc:`grade_1g_timing`      1 GHz, placed     +52.6     0    --     --        --       --
-:doc:`grade_1g_timing`      1 GHz, routed     +13.8     0    -38.2  --        0        --
-:doc:`signoff_1g`           1 GHz, sign-off   +15.1     0    +12.7  --        0        6,763
-:doc:`release_1.1`          800 MHz, release  +84.0     0    +12.2  --        0        6,783
-:doc:`release_1.1`          1 GHz, release    +15.1     0    +12.7  --        0        6,763
+:doc:`release_1.0`           release build     +84.0     0    +12.2  --        0        6,783
+:doc:`grade_1g_timing`       1 GHz, placed     +52.6     0    --     --        --       --
+:doc:`grade_1g_timing`       1 GHz, routed     +13.8     0    -38.2  --        0        --
+:doc:`signoff_1g`            1 GHz, sign-off   +15.1     0    +12.7  --        0        6,763
+:doc:`release_1.1`           800 MHz, release  +84.0     0    +12.2  --        0        6,783
+:doc:`release_1.1`           1 GHz, release    +15.1     0    +12.7  --        0        6,763
+:doc:`release_1.1.1`         800 MHz, release  +84.0     0    +12.2  --        0        6,783
+:doc:`release_1.1.1`         1 GHz, release    +15.1     0    +12.7  --        0        6,763
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
@@ -54,6 +56,9 @@ GRADE=idmap_1g`` from that grade's placed and final DEF.
 The :doc:`release_1.1` rows are the release builds of commit 9d20cce, one a grade, each on a
 fresh clone by ``make signoff``; their layouts equal the 800 MHz release 1.0 layout and the
 1 GHz sign-off row's, and their GDS the one built in a second clone.
+
+The :doc:`release_1.1.1` rows are the release builds of commit 3e2864d, one a grade, each on a
+fresh clone by ``make signoff``; their layouts, GDS included, equal those of release 1.1.
 
 The rounds of the testbench against the sign-off command's mutants are recorded in
 :doc:`mutants`. The hand-off timing models of both grades were written again on the release 1.1
