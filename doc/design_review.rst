@@ -225,7 +225,7 @@ implementation and the grade's limits. Findings SG-01 to SG-05 are fixed in the 
        0.84 beats per cycle, while the testbench still reports 1.000.
      - The covered round trip is fixed in cycles (four a slot, 512 cycles), so the 1 GHz grade
        covers 512 ns. The integration guide states the covered round trip of each grade in ns
-       and the rate for a longer trip. The testbench is held as released.
+       and the rate for a longer trip. The sustained run keeps its latency in cycles.
      - ``workload`` at 1.0 ns (1.000 read and write beats per cycle, goals 0.99); the table of
        covered round trips in the integration guide, Speed grades
    * - SG-02

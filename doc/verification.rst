@@ -378,8 +378,9 @@ current bench, ``make bench GRADE=idmap_1g`` measures 99.8% of lines and of bran
 30 mutants over all modules and 20 of 20 in control logic. The draw, every verdict and the seven
 survivors equal those at 800 MHz. The own monitor check passes its three runs at 1.0 ns, and
 each of its two planted faults turns that into a fail (``mbist`` and ``tck`` for writes in the
-last element, ``resets`` for clock gates closed in scan mode). The gate-level runs have not been
-run again at 1.0 ns.
+last element, ``resets`` for clock gates closed in scan mode). In the release 1.1.1 build the
+sign-off command passed the bench, the gate-level runs on both netlists and coverage at 1.0 ns,
+and its faults check passed all 14 planted faults at that period.
 
 The own timing-model check failed at 1 GHz in release 1.1 on 8 of its 8,414 arcs, input hold
 arcs 10.9 to 16.2 ps more pessimistic than the routed block. The layout tool timed one AO32 cell

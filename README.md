@@ -16,6 +16,35 @@ The picture is the 800 MHz grade's placed layout. Its routed layout
 ([runs/idmap_1g_placed.png](runs/idmap_1g_placed.png),
 [runs/idmap_1g_routed.png](runs/idmap_1g_routed.png)) are committed beside it.
 
+## Release 1.1.1
+
+Version 1.1.1 is commit 3e2864d, tagged `v1.1.1`. Its RTL, constraints and layouts are those of
+release 1.1, and each grade's netlist, parasitics, DEF and GDS came out byte for byte equal to
+1.1's. Each grade was built and judged from a clean checkout by `make signoff`, then judged
+against the release bars by `signoff run signoff/GRADE.toml --release` in the same checkout
+([runs/release_1.1.1.rst](runs/release_1.1.1.rst)). What changed:
+
+- The testbench's BIST start with slots in use parks four reads at the slave until the refusal
+  has been read, and fails unless they are still outstanding then, so it holds at any core
+  period. Its other waits across clocks were read for the same fault, and the TMS abort of the
+  `mbist` run, which had tested no abort at 1.0 ns, was fixed with them
+  ([doc/verification.rst](doc/verification.rst), Waits and their margins). A planted fault, a
+  start accepted with slots in use, fails the `mbist` and `registers` runs at both periods
+  (`make check-busy-start`), and CI runs the bench at both periods.
+- The timing models time the inputs of a gate that carry one signal one by one, as the sign-off
+  timer does, so every arc of both grades lies within 1.5 ps of the routed block
+  ([runs/timing_models.rst](runs/timing_models.rst)). The models of both grades were written
+  again.
+
+Both grades now end the same way. Everything is closed except the mutant score, 23 of 30 against
+26 with the same seven survivors at both periods, so the sign-off command ends with SIGNOFF OPEN
+and the release bars with SIGNOFF FAIL on the mutants alone. Neither grade is **signed off**.
+
+- 800 MHz grade: worst slacks +84.0 ps setup (capture, SS) and +12.2 ps hold (FF), as in 1.1.
+- 1 GHz grade: worst slacks +15.1 ps setup and +12.7 ps hold, as in 1.1. The bench passes every
+  run at 1.0 ns, and the gate-level runs, coverage (99.8% of lines and branches), the own monitor
+  check, every planted fault and the timing models pass.
+
 ## Release 1.1
 
 Version 1.1 is commit 9d20cce, tagged `v1.1`. It adds the 1 GHz grade beside the 800 MHz one.
@@ -29,21 +58,11 @@ comes from the grade, each grade builds into `build/GRADE` with its views in `ha
 SLVT share of the final netlist is counted in `make signoff`, the GDS is written without dates
 so that two builds give the same file, and the open items stand in one list, tb/pending.
 
-- 800 MHz grade: as in release 1.0. Everything is closed except the mutant score (23 of 30
-  against 26), so the sign-off command ends with SIGNOFF OPEN (30 passed, open: mutants), the
-  release bars with SIGNOFF FAIL on the mutants alone, and the grade is **not signed off**.
-  Worst slacks +84.0 ps setup (capture, SS) and +12.2 ps hold (FF).
-- 1 GHz grade: timing closed at 1.0 ns in every mode at SS, TT and FF (setup +15.1 ps, hold
-  +12.7 ps), with clocks, electrical rules, the layout, IR drop, DRC, LVS, equivalence and
-  crossings passed, by the implementation alone. It is **not signed off**: the testbench, held
-  as released, fails its `mbist` and `registers` runs at 1.0 ns without a fault in the design
-  (a BIST start meant to meet slots in use arrives after the reads have returned, and runs), so
-  its gate-level runs, coverage, mutants, the own monitor check and two planted faults of it
-  stay open; and the own timing-model check finds three SS hold arcs 14 to 16 ps and two TT
-  hold arcs 11 ps pessimistic. The sign-off command ends with SIGNOFF OPEN (26 passed; open:
-  bench, coverage, mutants, gatesim, faults), and the release bars with SIGNOFF FAIL on the
-  same five. SLVT is 4.1% of the final netlist and power 29.6 mW on the sustained run.
-  Each item stands in [tb/pending](tb/pending) with its reason.
+In that release the 800 MHz grade ended as in 1.0, open on the mutant score alone. The 1 GHz grade
+closed timing at 1.0 ns (setup +15.1 ps, hold +12.7 ps) and every physical check by the
+implementation alone, but ended open on the bench, coverage, mutants, gate-level runs and faults,
+all from the bench's busy start at 1.0 ns, and on the own timing-model check. Release 1.1.1
+closes all of these but the mutant score.
 
 ## Release 1.0
 
@@ -54,10 +73,11 @@ SIGNOFF OPEN, 30 checks passed, the mutant score open
 
 ## Targets and results, 800 MHz grade
 
-The figures come from the release build of 1.1 ([runs/release_1.1.rst](runs/release_1.1.rst)),
-whose netlist, parasitics and DEF equal those of release 1.0
-([runs/release_1.0.rst](runs/release_1.0.rst)) and whose 21 recorded figures equal 1.0's; the
-final netlist's SLVT share is counted by `make check-slvt` in that build
+The figures come from the release build of 1.1.1
+([runs/release_1.1.1.rst](runs/release_1.1.1.rst)), whose netlist, parasitics, DEF and GDS equal
+those of release 1.1 ([runs/release_1.1.rst](runs/release_1.1.rst)) and whose 21 recorded
+figures equal 1.0's and 1.1's; the final netlist's SLVT share is counted by `make check-slvt` in
+that build
 ([runs/grade_1g_timing.rst](runs/grade_1g_timing.rst) has the 800 MHz path classes of the same
 layout).
 
@@ -84,8 +104,9 @@ layout).
 
 ## Targets and results, 1 GHz grade
 
-The figures come from the release build of 1.1 ([runs/release_1.1.rst](runs/release_1.1.rst)),
-whose 21 recorded figures equal those of the whole sign-off with `--record` on a fresh clone of
+The figures come from the release build of 1.1.1
+([runs/release_1.1.1.rst](runs/release_1.1.1.rst)), whose layout equals release 1.1's and whose
+21 recorded figures equal those of the whole sign-off with `--record` on a fresh clone of
 commit 014c3c6 ([runs/signoff_1g.rst](runs/signoff_1g.rst), which has the worst paths by mode),
 and the path classes and flow figures from [runs/grade_1g_timing.rst](runs/grade_1g_timing.rst). Every target other than the core clock is
 the 800 MHz grade's.
@@ -109,8 +130,9 @@ the 800 MHz grade's.
 | Memory BIST | all 11 macros at speed through the TAP | passes at 1.0 ns on the final netlist, each fail bit matched to its macro |
 | DRC and LVS | no marker beyond a stock block's | 0 DRC markers, LVS 7 of 7 |
 | Power, sustained run | (no limit) | 29.6 mW, an estimate (macros 8.7 mW at 1.875 mW each when read and written every cycle) |
-| Testbench | every run passes | 15 of 17 runs; `mbist` and `registers` fail on the bench's own timing at 1.0 ns (open) |
-| Coverage, mutants | as the 800 MHz grade | not measured at 1.0 ns, since two runs fail without a fault (open) |
+| Testbench | every run passes | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 23 of 30 (open), 20 of 20; the draw and the seven survivors of the 800 MHz grade |
 
 Power and IR drop rest on the register files' abstract and typical-only views, so they are
 estimates. What is open stands in [tb/pending](tb/pending). Known weaknesses:
