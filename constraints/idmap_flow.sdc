@@ -29,3 +29,10 @@ set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
 # No hold between unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
+
+# Core reset into the fabric
+# Every sign-off mode leaves rst_n's path into the fabric's reset synchronizer without a hold
+# check: in func and mbist it is asynchronous, and in shift and capture it reaches fab_clk from
+# another clock through two stages. Hold repair must not chase it here either, because with the
+# fabric tree delayed to the core's latency that path can't be mended without breaking setup.
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks fab_clk]
