@@ -13,6 +13,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# Add the spare cells, after the chains are stitched and ahead of legalization
+source $flow_dir/spares.tcl
+
 # Legalize and tidy
 detailed_placement
 improve_placement

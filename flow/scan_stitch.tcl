@@ -17,10 +17,20 @@ foreach clock {clk fab_clk} {
   }
 }
 
-# Collect the scan flops with their places
+# Tell whether a flop's clock pin is tied, as on an unused spare
+proc clock_tied {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Collect the scan flops with their places, leaving out spares with a tied clock
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [clock_tied $inst]} {
     continue
   }
   set name [$inst getName]
