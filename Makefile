@@ -93,7 +93,7 @@ $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIB
 	@mkdir -p $(@D)
 	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@ $(CLOCK_PERIOD_PS)
 
-.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt model ci signoff signoff-run eco-signoff clean
+.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares model ci signoff signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -119,6 +119,14 @@ early-synth: $(SYNTH_NETLIST) views
 # Project checks of the placed design
 check: check-floorplan $(PLACED_NETLIST)
 	tclsh scripts/slvt_share.tcl $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(PLACED_DEF)
+
+# Spare modules, their ties and their reach, on the routed layout unless SPARES_DEF names another.
+# The layout is checked as it stands, and none is built here, so that a planted fault is not built over.
+SPARES_DEF := $(FINAL_DEF)
+SPARES_LEFS := $(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+check-spares:
+	/usr/bin/python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_LEFS)
 
 # Threshold mix of the final netlist, after the repairs of the clock tree and routing. The netlist
 # is counted as it stands, and none is built here, so that a planted fault is not built over.
@@ -155,7 +163,7 @@ grade-1g-%:
 # The layout to GDS comes first, since the abstract check reads it. The hand-off views are built
 # and checked ahead of the sign-off command, which compares them with the committed ones. The
 # IR figures for the hand-off read its report, so they come last.
-SIGNOFF_STEPS := route equivalence check check-slvt check-reset-x check-bist check-scan check-monitors \
+SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors \
   handoff-views handoff-test check-handoff signoff-run handoff-ir
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)

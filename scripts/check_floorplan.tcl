@@ -421,6 +421,16 @@ proc net_of {inst term} {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
+# Tell whether a flop's clock pin is tied, as on an unused spare
+proc clock_tied {inst} {
+  set net [net_of $inst CLK]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Follow a net back through the buffers and inverter pairs that repair may add
 proc source_of {net} {
   set inverted 0
@@ -519,8 +529,11 @@ foreach chain $chains {
   lappend lengths $length
 }
 set scan_flops 0
+set spare_flops 0
 foreach cell $cells {
-  if {[string match SDFH* [[$cell getMaster] getName]]} {
+  if {[string match SDFH* [[$cell getMaster] getName]] && [clock_tied $cell]} {
+    incr spare_flops
+  } elseif {[string match SDFH* [[$cell getMaster] getName]]} {
     incr scan_flops
     set plain [string map {\\ {}} [$cell getName]]
     set count [expr {[dict exists $chained $plain] ? [dict get $chained $plain] : 0}]
@@ -533,7 +546,7 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc:
   lappend problems "chain lengths run from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
 judge chains [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? "[llength $problems], such as [join [lrange $problems 0 2] {; }]" : "[llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, all $scan_flops scan flops, $lockup_count lockup latches"}]
+  [expr {[llength $problems] ? "[llength $problems], such as [join [lrange $problems 0 2] {; }]" : "[llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, all $scan_flops scan flops, $lockup_count lockup latches, $spare_flops spare flops with a tied clock left out"}]
 
 # Check that scan_en reaches every scan flop through a tree of buffers or inverter pairs
 set problems {}
@@ -541,7 +554,7 @@ set port_net [[$block findBTerm scan_en] getNet]
 set largest 0
 set checked [dict create]
 foreach cell $cells {
-  if {![string match SDFH* [[$cell getMaster] getName]]} {
+  if {![string match SDFH* [[$cell getMaster] getName]] || [clock_tied $cell]} {
     continue
   }
   set net [net_of $cell SE]
