@@ -19,6 +19,15 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
+
+# Repair setup again with scan_mode high and scan_en low, as in scan capture. Holding scan_mode
+# changes which arcs of the reset's paths bind, and the flow's own constraints leave it free.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1
+repair_timing -setup
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
