@@ -148,7 +148,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
       set master [$inst getMaster]
       set inputs {}
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           lappend inputs [$mterm getName]
         }
       }
