@@ -49,6 +49,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and fab_clk"
 
 [[allow]]
+what = "latch"
+names = ["spare_*_20"]
+reason = "the lockup latch of each spare module, unused, with its clock and data tied low; a metal-only revision may put it on a scan chain"
+
+[[allow]]
 what = "constant_output"
 names = ["axi_arburst", "axi_awburst", "axi_arprot", "axi_awprot", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arcache[2]", "axi_arcache[3]", "axi_awcache[2]", "axi_awcache[3]"]
 reason = "every burst is INCR with AxPROT 000; bursts are of one or four beats, and AxCACHE is 0011 or 0000"
