@@ -94,12 +94,17 @@ $(A1_DIR)/a0_latencies.txt: $(A1_START)/a0.sha $(call stamp,a1-a0-timing,flow/se
 $(A1_GDS): $(A1_DEF) flow/gds.py
 	GDS_DEF=$(A1_DEF) GDS_OUT=$@ klayout -zz -r flow/gds.py
 
+# The floorplan and scan check reads a placed layout, so it is given A1 without fill and wires
+A1_CHECK_DEF := $(A1_DIR)/7_a1_placed.def
+$(A1_CHECK_DEF): $(A1_DEF) scripts/a1_check_view.py
+	/usr/bin/python3 scripts/a1_check_view.py $< $@
+
 # Compare A1 with A0: the wires of every untouched net, the cells, and the clock latencies
 a1-compare: $(A1_DEF) $(A1_DB) $(A1_DIR)/a0_latencies.txt
 	/usr/bin/python3 scripts/a1_compare.py $(A1_START)/6_final.def $(A1_DEF) $(A1_DIR)/routed_nets.txt \
 	  $(A1_DIR)/a0_latencies.txt $(A1_DIR)/a1_latencies.txt 2>&1 | tee $(A1_DIR)/a1_compare.log
 
-a1-layout: $(A1_DB) $(A1_GDS) a1-compare
+a1-layout: $(A1_DB) $(A1_GDS) $(A1_CHECK_DEF) a1-compare
 
 .PHONY: a1-compare a1-layout
 
@@ -110,12 +115,8 @@ A1_CELL_MODELS := $(BUILD)/sim/cells/flavours.v
 A1_MACRO_MODELS := $(foreach macro,$(MACROS),models/$(macro).v)
 A1_TEST_REGISTERS := $(HANDOFF_COMMITTED)/idmap_test_registers.toml
 
-# The floorplan and scan check reads a placed layout, so it is given A1 without fill and wires
-A1_CHECK_DEF := $(A1_DIR)/7_a1_placed.def
-$(A1_CHECK_DEF): $(A1_DEF) scripts/a1_check_view.py
-	/usr/bin/python3 scripts/a1_check_view.py $< $@
-
-a1-check-floorplan: $(A1_CHECK_DEF) $(A1_CHAINS)
+# The layout is checked as it stands, and none is built here, so that a planted fault is not built over
+a1-check-floorplan:
 	CHECK_DEF=$(A1_CHECK_DEF) CHECK_FLOORPLAN_DEF=$(A1_START)/1_floorplan.def CHECK_CHAINS=$(A1_CHAINS) \
 	  openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 
