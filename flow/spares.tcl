@@ -38,9 +38,10 @@ foreach inst [$block getInsts] {
       [expr {[$box yMax] / double($dbu) + $spare_halo + $module_half_height}]]
   }
 }
+
 # Keep the port strips along the west and east edges clear as well, since the port buffers and
 # the first registers behind them stand there, and a module among them lengthens port paths that
-# have little margin. A point in a strip moves to its inner edge.
+# have little margin. A point in a strip moves to the nearest point clear of it.
 set port_depth 8.5
 foreach side {west east} {
   set low 1e9
