@@ -205,16 +205,18 @@ check-floorplan:
 	  openroad -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 
 # Draw the placed design with OpenROAD, since laypnr draws no pictures, and keep it small
+# The spare cells are marked in red.
+PICTURE_MARK := spare_*
 picture: $(PLACED_DEF)
-	PICTURE_DEF=$(PLACED_DEF) PICTURE=$(FLOW_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE=$(FLOW_DIR)/3_place.png PICTURE_MARK='$(PICTURE_MARK)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads 1 -exit flow/picture.tcl
-	/usr/bin/python3 flow/picture_palette.py $(FLOW_DIR)/3_place.png $(LAYOUT_PICTURE)
+	/usr/bin/python3 flow/picture_palette.py $(FLOW_DIR)/3_place.png $(LAYOUT_PICTURE) $(FLOW_DIR)/3_place.png.marks
 
 # The routed layout, with the signal wires on M2 to M7
 picture-routed: $(FINAL_DEF)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FLOW_DIR)/6_final.png PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -threads 1 -exit flow/picture.tcl
-	/usr/bin/python3 flow/picture_palette.py $(FLOW_DIR)/6_final.png $(ROUTED_PICTURE)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FLOW_DIR)/6_final.png PICTURE_ROUTES=1 PICTURE_MARK='$(PICTURE_MARK)' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/picture.tcl
+	/usr/bin/python3 flow/picture_palette.py $(FLOW_DIR)/6_final.png $(ROUTED_PICTURE) $(FLOW_DIR)/6_final.png.marks
 
 .PHONY: cts route eco handoff handoff-views handoff-refresh check-sdc check-models check-abstract check-handoff ir check-floorplan \
   picture picture-routed
