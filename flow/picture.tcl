@@ -20,5 +20,30 @@ foreach layer $hidden {
 foreach control {Misc/Instances/Names Misc/Instances/Pins Misc/Instances/Blockages {Misc/Scale bar}} {
   lappend options -display_option [list $control false]
 }
-save_image -width 900 {*}$options $::env(PICTURE)
+# Write the boxes of the cells to mark, such as the spares, for the palette step to draw
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  set channel [open $::env(PICTURE).marks w]
+  puts $channel "die $area"
+  set marked 0
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(PICTURE_MARK) {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        puts $channel [format "box %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        incr marked
+        break
+      }
+    }
+  }
+  close $channel
+  puts "Picture: $marked cells marked"
+}
+
+save_image -area $area -width 900 {*}$options $::env(PICTURE)
 puts "Picture: $::env(PICTURE)"

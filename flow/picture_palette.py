@@ -65,14 +65,40 @@ def chunk(kind, body):
     return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body) & 0xFFFFFFFF)
 
 
-def write_indexed(path, image, colours):
+def read_marks(path, image):
+    height, width, _ = image.shape
+    boxes = []
+    die = None
+    with open(path) as marks:
+        for line in marks:
+            words = line.split()
+            if words and words[0] == "die":
+                die = [float(word) for word in words[1:5]]
+            elif words and words[0] == "box":
+                boxes.append([float(word) for word in words[1:5]])
+    if die is None:
+        sys.exit(f"picture_palette: {path} gives no die")
+    scale_x = width / (die[2] - die[0])
+    scale_y = height / (die[3] - die[1])
+    mask = np.zeros((height, width), bool)
+    for x0, y0, x1, y1 in boxes:
+        column0 = int((x0 - die[0]) * scale_x)
+        column1 = max(column0 + 3, int((x1 - die[0]) * scale_x) + 1)
+        row1 = height - int((y0 - die[1]) * scale_y)
+        row0 = min(row1 - 3, height - int((y1 - die[1]) * scale_y) - 1)
+        mask[max(row0, 0):min(row1, height), max(column0, 0):min(column1, width)] = True
+    print(f"picture_palette: {len(boxes)} cells marked")
+    return mask
+
+
+def write_indexed(path, image, colours, mask=None):
     height, width, _ = image.shape
     pixels = image.reshape(-1, 3).astype(np.int32)
 
-    # Take the most frequent colours and map every pixel to the nearest
+    # Take the most frequent colours and map every pixel to the nearest, keeping one for the marks
     packed = (pixels[:, 0] << 16) | (pixels[:, 1] << 8) | pixels[:, 2]
     values, counts = np.unique(packed, return_counts=True)
-    chosen = values[np.argsort(counts)[::-1][:colours]]
+    chosen = values[np.argsort(counts)[::-1][:colours - (mask is not None)]]
     palette = np.stack([(chosen >> 16) & 255, (chosen >> 8) & 255, chosen & 255], axis=1)
     index = np.zeros(len(pixels), np.uint8)
     best = np.full(len(pixels), 1 << 30)
@@ -82,6 +108,9 @@ def write_indexed(path, image, colours):
         index[closer] = number
         best[closer] = distance[closer]
 
+    if mask is not None:
+        palette = np.vstack([palette, [[255, 40, 40]]])
+        index[mask.reshape(-1)] = len(palette) - 1
     rows = index.reshape(height, width)
     raw = b"".join(b"\x00" + rows[y].tobytes() for y in range(height))
     header = struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)
@@ -96,4 +125,6 @@ def write_indexed(path, image, colours):
 if __name__ == "__main__":
     source, target = sys.argv[1], sys.argv[2]
     print(f"picture_palette: {source} to {target}")
-    write_indexed(target, read_png(source), 16)
+    image = read_png(source)
+    mask = read_marks(sys.argv[3], image) if len(sys.argv) > 3 else None
+    write_indexed(target, image, 16, mask)
