@@ -58,7 +58,7 @@ define a1_session
 	@FLOW_DIR=$(A1_DIR) A1_START=$(A1_START) A1_PATCH_DIR=$(A1_PATCH_DIR) $(2) \
 	  laypnr -threads $(A1_THREADS) -exit flow/$(1).tcl > $(A1_DIR)/$(1).log 2>&1 \
 	  || { tail -40 $(A1_DIR)/$(1).log; echo "laypnr: $(1) failed, see $(A1_DIR)/$(1).log"; exit 1; }
-	@grep -E '^(A0|A1|Saved)' $(A1_DIR)/$(1).log | grep -v -E '^A1 (spare|swept|register|scan: u_) ' || true
+	@grep -E '^(A0|A1|Saved)' $(A1_DIR)/$(1).log | grep -v -E '^A1 (spare|swept|register|touched|scan: u_) ' || true
 endef
 
 # Netlist change on the spares, with the scan chains rewired
@@ -104,7 +104,11 @@ a1-compare: $(A1_DEF) $(A1_DB) $(A1_DIR)/a0_latencies.txt
 	/usr/bin/python3 scripts/a1_compare.py $(A1_START)/6_final.def $(A1_DEF) $(A1_DIR)/routed_nets.txt \
 	  $(A1_DIR)/a0_latencies.txt $(A1_DIR)/a1_latencies.txt 2>&1 | tee $(A1_DIR)/a1_compare.log
 
+# Gather the figures of every A1 step into the stage's log, one line each
 a1-layout: $(A1_DB) $(A1_GDS) $(A1_CHECK_DEF) a1-compare
+	@grep -h -E '^(A0|A1|PASS|FAIL|Latency) ' $(addprefix $(A1_DIR)/,a1_eco.log a1_route.log a1_splice.log a1_final.log \
+	  a0_final.log a1_compare.log) > $(A1_DIR)/7_a1.log
+	@echo "a1: figures in $(A1_DIR)/7_a1.log"
 
 .PHONY: a1-compare a1-layout
 
