@@ -781,6 +781,7 @@ puts "A1 nets cleared: $cleared touched nets lost a pin and their wires"
 set file [open $results/touched_nets.txt w]
 foreach name [lsort $touched] {
   puts $file $name
+  puts "A1 touched $name"
 }
 close $file
 puts "A1 nets touched: [llength $touched]"

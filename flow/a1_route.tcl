@@ -1,6 +1,6 @@
 # A1 routes of the touched nets
 
-# Start from the DEF, since a session from the database stops in the router when nets turn special
+# Start from the DEF, since a session from the database is known to crash once nets turn special
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 read_def $results/7_a1_edit.def
