@@ -1,9 +1,11 @@
 # A1 netlist change on spare cells
 
+set hold_corner 1
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 set ::clock_tree_built 1
 load_design $::env(A1_START)/6_final.odb
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -739,6 +741,45 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 estimate_parasitics -placement
 puts "A1 slew: $buffered spare buffers, [llength [slew_violators]] nets left over the limit by the placement estimate"
+
+# Pad the hold paths into the registers and latches on changed nets that end under the flow's
+# margin, each with the spare hold buffer nearest its end, where setup has room for it
+set hold_margin 15.0
+set padded 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set short {}
+  foreach net [$block getNets] {
+    if {[dict exists $before [$net getName]] && [dict get $before [$net getName]] eq [net_pins $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {![[$inst getMaster] isSequential] || $pin ni {D SI}} {
+        continue
+      }
+      set sta_pin [get_pins "[$inst getName]/$pin"]
+      if {[get_property $sta_pin slack_min] < $hold_margin && [get_property $sta_pin slack_max] > 100.0} {
+        lappend short $iterm
+      }
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach iterm $short {
+    set master [expr {[llength [dict get $free HB1xp67_ASAP7_75t_R]] ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    set buffer [take_spare $master [center [$iterm getInst]]]
+    set output [odb::dbNet_create $block "a1_[$buffer getName]_y"]
+    rewire [$buffer findITerm A] [$iterm getNet]
+    rewire $iterm $output
+    rewire [$buffer findITerm Y] $output
+    incr padded
+  }
+  puts "A1 hold: round $round, [llength $short] ends under $hold_margin ps, each given a spare hold buffer"
+}
+puts "A1 hold: $padded spare hold buffers"
 
 # Report the spares taken
 foreach item $used {
