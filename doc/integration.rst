@@ -316,7 +316,9 @@ Test
 Scan
 ----
 
-Every flip-flop outside the TAP is a scan flip-flop on one of 16 chains. Each chain runs from
+Every flip-flop outside the TAP and the unused spare cells is a scan flip-flop on one of 16
+chains. The 82 spare flip-flops have their clock, data, scan input and scan enable tied low and
+are on no chain. Each chain runs from
 ``scan_in[k]`` to ``scan_out[k]`` and is 574 or 575 flip-flops long, so a load takes 575 shift
 cycles. Chains 5, 6 and 7 pass from ``clk`` flip-flops to ``fab_clk`` flip-flops and back, with
 a lockup latch at each change of clock. The other 13 chains are on ``clk`` alone. The TAP's
@@ -721,6 +723,53 @@ times it. The figures are from that grade's whole sign-off run and its ``idmap_i
      - 16.20
      - 2.32%
      - 3.0%
+
+Spare cells
+===========
+
+Both grades carry spare cells for a fix on the metal masks alone. They stand in 41 modules on a
+grid of 18.8 by 19.1 um over the rows, named ``spare_<row>_<column>_<n>``. The grid's columns run
+along both core edges and down the middle of each channel between the north macros. A module
+that would fall on a macro is left out, and one in a macro's halo or in the port strips along
+the west and east edges moves clear of it. Every logic cell is within 16.5 um of a free spare of
+each type. Each module holds these 23 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - Scan flip-flops, the chains' type
+   * - ``DLLx1``
+     - 1
+     - Lockup latch, the chains' type
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - Inverters and buffers
+   * - ``HB1xp67``
+     - 1
+     - Hold buffer
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - Two-input gates
+   * - ``AND2x2``, ``OR2x2``, ``XOR2xp5``, ``XNOR2xp5``, ``AO22x1``, ``AOI22xp5``, ``OAI22xp5``,
+       ``AO21x1``, ``HAxp5``
+     - 1 each
+     - Complex gates and a half adder
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - Ties for the module's inputs
+
+The flip-flops, the latch and the one-input cells are tied low, and the inputs of the wider gates
+high. Every output is left open. The gates and ties are marked ``dont_touch`` in the database, so
+no repair step resizes or removes them. The 943 cells take 103.4 um2, 0.60% of the core, and
+are 0.95% of the block's instances (``make check-spares``). A spare that a revision puts to use
+joins the logic, and a used spare flip-flop must be on a scan chain, so the scan checks leave
+out only a spare flip-flop whose clock pin is tied.
 
 Hand-off views
 ==============

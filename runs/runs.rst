@@ -33,6 +33,14 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`release_1.1`           1 GHz, release    +15.1     0    +12.7  --        0        6,763
 :doc:`release_1.1.1`         800 MHz, release  +84.0     0    +12.2  --        0        6,783
 :doc:`release_1.1.1`         1 GHz, release    +15.1     0    +12.7  --        0        6,763
+:doc:`spares_a0`, 1st        800 MHz, routed   +88.4     0    +12.4  --        --       --
+:doc:`spares_a0`, 1st        1 GHz, routed     +23.8     0    +12.7  --        --       --
+:doc:`spares_a0`, 2nd        1 GHz, routed     -2.6      --   +14.6  --        --       --
+:doc:`spares_a0`, 4th        1 GHz, routed     +9.7      0    +13.3  --        --       --
+:doc:`spares_a0`, A0         800 MHz, routed   +30.1     0    +13.7  --        0        --
+:doc:`spares_a0`, A0         1 GHz, routed     +15.9     0    +13.1  --        0        --
+:doc:`spares_a0`, A0         800 MHz, whole    +27.8     0    +13.4  --        0        6,846
+:doc:`spares_a0`, A0         1 GHz, whole      +14.6     0    +13.0  --        0        6,911
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
@@ -59,6 +67,12 @@ fresh clone by ``make signoff``; their layouts equal the 800 MHz release 1.0 lay
 
 The :doc:`release_1.1.1` rows are the release builds of commit 3e2864d, one a grade, each on a
 fresh clone by ``make signoff``; their layouts, GDS included, equal those of release 1.1.
+
+The :doc:`spares_a0` rows are revision A0, the layouts with spare cells. The routed rows are the
+flow's own figures on the way to it. The sign-off rows are the whole sign-off command on fresh
+clones of commit 104d907 with ``--record``, whose routed DEF equals the A0 routed rows'. All four
+pictures (``idmap_placed.png``, ``idmap_routed.png``, ``idmap_1g_placed.png`` and
+``idmap_1g_routed.png``) now show the A0 layouts of that commit, with the spare cells in red.
 
 The rounds of the testbench against the sign-off command's mutants are recorded in
 :doc:`mutants`. The hand-off timing models of both grades were written again on the release 1.1

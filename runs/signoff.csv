@@ -5,35 +5,35 @@ idmap,bench_return_latency_cycles,5
 idmap,bench_steady_end_ns,6698.4
 idmap,bench_steady_start_ns,2154.7
 idmap,bench_write_beats_per_cycle,1
-idmap,cell_area_um2,6782.78
+idmap,cell_area_um2,6846.48
 idmap,core_area_um2,17244.9
 idmap,die_area_um2,18408.5
 idmap,excepted_endpoints,1117
 idmap,exceptions,30
-idmap,hold_slack_ns,0.012188
+idmap,hold_slack_ns,0.013415
 idmap,max_delays_ns,11.25
 idmap,period_ns,1.25
-idmap,power_mw,23.759
-idmap,setup_slack_ns,0.083976
+idmap,power_mw,23.7024
+idmap,setup_slack_ns,0.027819
 idmap,synth_cells,39390
 idmap,timed_endpoints,88470
-idmap,wire_length_um,305557
+idmap,wire_length_um,304892
 idmap_1g,bench_read_beats_per_cycle,1
 idmap_1g,bench_request_latency_cycles,4
 idmap_1g,bench_return_latency_cycles,5
 idmap_1g,bench_steady_end_ns,5372.8
 idmap_1g,bench_steady_start_ns,1733.8
 idmap_1g,bench_write_beats_per_cycle,1
-idmap_1g,cell_area_um2,6763.36
+idmap_1g,cell_area_um2,6911.46
 idmap_1g,core_area_um2,17244.9
 idmap_1g,die_area_um2,18408.5
 idmap_1g,excepted_endpoints,1117
 idmap_1g,exceptions,30
-idmap_1g,hold_slack_ns,0.012672
+idmap_1g,hold_slack_ns,0.012951
 idmap_1g,max_delays_ns,11
 idmap_1g,period_ns,1
-idmap_1g,power_mw,29.6135
-idmap_1g,setup_slack_ns,0.015102
+idmap_1g,power_mw,30.1413
+idmap_1g,setup_slack_ns,0.014567
 idmap_1g,synth_cells,39708
 idmap_1g,timed_endpoints,88470
-idmap_1g,wire_length_um,306893
+idmap_1g,wire_length_um,306836

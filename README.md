@@ -16,6 +16,36 @@ The picture is the 800 MHz grade's placed layout. Its routed layout
 ([runs/idmap_1g_placed.png](runs/idmap_1g_placed.png),
 [runs/idmap_1g_routed.png](runs/idmap_1g_routed.png)) are committed beside it.
 
+## Release 1.2, revision A0: spare cells
+
+Release 1.2 gives each grade two layouts. Revision A0 is the design of release 1.1.1 with spare
+cells added to its layout, so that a late fix can be made on the metal masks alone; its RTL,
+sign-off constraints and targets are those of 1.1.1. Revision A1, a metal-only change on A0's
+routed database, follows.
+
+- 41 spare modules of 23 cells (two scan flip-flops, a lockup latch, a hold buffer, buffers,
+  inverters, gates and a half adder, with their own tie cells) stand on a grid of 18.8 by
+  19.1 um, clear of the macros, their halos and the port strips. They take 943 cells and
+  103.4 um2, 0.60% of the core, and every logic cell is within 16.5 um of a free spare of each
+  type (`make check-spares`). Utilization of the final layout is 57.5% with the spares and 56.9%
+  without at 800 MHz, and 57.9% and 57.3% at 1 GHz. The integration guide lists them
+  ([doc/integration.rst](doc/integration.rst), Spare cells).
+- Unused spare flip-flops have their clock tied and stay off the scan chains. Stitching and the
+  scan checks leave out such a flip-flop, and only such a one.
+- The flow repairs setup once more as scan capture sees it, and no longer times `rst_n` into the
+  fabric's reset synchronizer for hold, a path that every sign-off mode exempts. The flow's hold
+  report now ends positive in both grades.
+- Each grade was judged by the whole sign-off command on a fresh clone of commit 104d907 with
+  `--record`, one at a time, and then with `--release`
+  ([runs/spares_a0.rst](runs/spares_a0.rst)). Both end as 1.1.1 did, with SIGNOFF OPEN on the
+  mutant score alone, and SIGNOFF FAIL on it under the release bars. Neither grade is
+  **signed off**.
+
+| Grade | Worst setup | Worst hold | 1.1.1 setup, hold |
+|---|---|---|---|
+| 800 MHz | +27.8 ps (capture, `rst_n` into the fabric's reset synchronizer, SS); +72.4 ps in func | +13.4 ps (FF) | +84.0 ps, +12.2 ps |
+| 1 GHz | +14.6 ps (func, capture and mbist, `axi_bvalid` into the B ID register, SS) | +13.0 ps (FF) | +15.1 ps, +12.7 ps |
+
 ## Release 1.1.1
 
 Version 1.1.1 is commit 3e2864d, tagged `v1.1.1`. Its RTL, constraints and layouts are those of
@@ -73,63 +103,59 @@ SIGNOFF OPEN, 30 checks passed, the mutant score open
 
 ## Targets and results, 800 MHz grade
 
-The figures come from the release build of 1.1.1
-([runs/release_1.1.1.rst](runs/release_1.1.1.rst)), whose netlist, parasitics, DEF and GDS equal
-those of release 1.1 ([runs/release_1.1.rst](runs/release_1.1.rst)) and whose 21 recorded
-figures equal 1.0's and 1.1's; the final netlist's SLVT share is counted by `make check-slvt` in
-that build
-([runs/grade_1g_timing.rst](runs/grade_1g_timing.rst) has the 800 MHz path classes of the same
-layout).
+The figures come from revision A0's whole sign-off with `--record` on a fresh clone of commit
+104d907, and its own checks in the same clone ([runs/spares_a0.rst](runs/spares_a0.rst), which
+also has the path classes). Rows that A0 did not change, such as the bench's figures, equal those
+of 1.1.1 ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 800 MHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +84.0 ps worst slack over all modes (capture, SS) |
-| Hold, SS and FF | 8 ps uncertainty | +12.2 ps worst slack (FF, every mode) |
+| Core clock, setup | 800 MHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty | +27.8 ps worst slack over all modes (capture, SS); +72.4 ps in func |
+| Hold, SS and FF | 8 ps uncertainty | +13.4 ps worst slack (FF, every mode) |
 | Other clocks | fabric 200 MHz, TCK 50 MHz, scan shift 100 MHz | met, 84 of 84 slack items in func, shift, capture and mbist |
-| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 5.4 ps |
+| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 11.4 ps |
 | Vt mix | SLVT at most 25% of instances | 0.7% of the placed netlist, 1.2% of the final netlist |
-| Outline | 1.3 wide by 1 tall, 54% utilization | 154.602 x 119.070 um (1.298), 18,408 um2 (goal at most 18,409), 54.0% at the floorplan, 57.2% in the final layout |
+| Outline | 1.3 wide by 1 tall, 54% utilization | 154.602 x 119.070 um (1.298), 18,408 um2 (goal at most 18,409), 54.0% at the floorplan, 57.5% in the final layout with the spares, 56.9% without |
 | Layers | signals on M1 to M7, supply on M8 and M9 | routing check passed, 0 router markers |
-| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.38% (VSS) at the workload in sign-off, 1.84% at 1.25 times in the flow's analysis, estimates |
+| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.37% (VSS) at the workload in sign-off, an estimate |
 | Throughput, sustained run | 0.99 beats per cycle each way | 1.000 read, 1.000 write |
 | Request to AR/AW | at most 4 cycles | 4 |
 | Last R beat to first return beat | at most 6 cycles | 5 |
-| Size | about 48,000 cells, an estimate | 39,390 synthesized at `SLOTS` = 128, the largest allowed; 45,352 in the final layout |
+| Size | about 48,000 cells, an estimate | 39,390 synthesized at `SLOTS` = 128, the largest allowed; 45,553 in the final layout, 943 of them spares |
 | Scan | 16 chains within 2 flops, lockups where a chain changes clock | 574 to 575 flops, 6 lockup latches; every chain shifts in simulation of the final netlist |
 | Memory BIST | all 11 macros at speed through the TAP | passes on the final netlist, each fail bit matched to its macro; March C- order checked at each macro's pins in the own monitor check |
 | DRC and LVS | no marker beyond a stock block's | 0 DRC markers, LVS 7 of 7 |
-| Power, sustained run | (no limit) | 23.8 mW, an estimate |
+| Power, sustained run | (no limit) | 23.7 mW, an estimate |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 23 of 30 (open), 20 of 20 |
 
 ## Targets and results, 1 GHz grade
 
-The figures come from the release build of 1.1.1
-([runs/release_1.1.1.rst](runs/release_1.1.1.rst)), whose layout equals release 1.1's and whose
-21 recorded figures equal those of the whole sign-off with `--record` on a fresh clone of
-commit 014c3c6 ([runs/signoff_1g.rst](runs/signoff_1g.rst), which has the worst paths by mode),
-and the path classes and flow figures from [runs/grade_1g_timing.rst](runs/grade_1g_timing.rst). Every target other than the core clock is
-the 800 MHz grade's.
+The figures come from revision A0's whole sign-off with `--record` on a fresh clone of commit
+104d907, and its own checks in the same clone ([runs/spares_a0.rst](runs/spares_a0.rst)). The
+placed timing and bench rows, which A0 did not change, come from 1.1.1's release build
+([runs/release_1.1.1.rst](runs/release_1.1.1.rst), [runs/grade_1g_timing.rst](runs/grade_1g_timing.rst)).
+Every target other than the core clock is the 800 MHz grade's.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 1 GHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty, in func, capture and mbist | +15.1 ps worst slack (`axi_rvalid` into the R data register, func, capture and mbist, SS) |
-| Hold, SS and FF | 8 ps uncertainty | +12.7 ps worst slack (FF, every mode) |
+| Core clock, setup | 1 GHz at SS 0.63 V 100 C, 5% OCV, 38 ps uncertainty, in func, capture and mbist | +14.6 ps worst slack (`axi_bvalid` into the B ID register, func, capture and mbist, SS) |
+| Hold, SS and FF | 8 ps uncertainty | +13.0 ps worst slack (FF, every mode) |
 | Other clocks | fabric 200 MHz, TCK 50 MHz, scan shift 100 MHz | met, 84 of 84 slack items |
-| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 5.5 ps |
+| Port budgets | west 500 ps, east 625 ps, AHB-Lite and TAP half their periods | met, port skew 6.5 ps |
 | Placed timing | within about 5% of the period before routing | +52.6 ps at placement (flow figure) |
-| Vt mix | SLVT at most 25% of instances | 5.2% of the placed netlist, 4.1% of the final netlist |
-| Outline | the released one, 54% utilization | 154.602 x 119.070 um, 18,408 um2; 54.3% at the floorplan (0.3 points over, from 0.5% more synthesized area), 57.0% in the final layout |
+| Vt mix | SLVT at most 25% of instances | 4.8% of the placed netlist, 2.6% of the final netlist |
+| Outline | the released one, 54% utilization | 154.602 x 119.070 um, 18,408 um2; 54.3% at the floorplan (0.3 points over, from 0.5% more synthesized area), 57.9% in the final layout with the spares, 57.3% without |
 | Layers | signals on M1 to M7, supply on M8 and M9 | routing check passed, 0 router markers |
-| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.72% (VSS) at the workload in sign-off, 2.32% at 1.25 times in the flow's analysis, estimates |
+| Static IR drop | 3% at 1.25 times the peak workload (2.4% at the workload) | 1.73% (VSS) at the workload in sign-off, an estimate |
 | Throughput, sustained run | 0.99 beats per cycle each way | 1.000 read, 1.000 write |
 | Request to AR/AW | at most 4 cycles | 4 |
 | Last R beat to first return beat | at most 6 cycles | 5 |
-| Size | about 48,000 cells, an estimate | 39,708 synthesized; 45,089 in the final layout |
+| Size | about 48,000 cells, an estimate | 39,708 synthesized; 46,261 in the final layout, 943 of them spares |
 | Scan | 16 chains within 2 flops, lockups where a chain changes clock | 574 to 575 flops, 6 lockup latches; every chain shifts in simulation of the final netlist |
 | Memory BIST | all 11 macros at speed through the TAP | passes at 1.0 ns on the final netlist, each fail bit matched to its macro |
 | DRC and LVS | no marker beyond a stock block's | 0 DRC markers, LVS 7 of 7 |
-| Power, sustained run | (no limit) | 29.6 mW, an estimate (macros 8.7 mW at 1.875 mW each when read and written every cycle) |
+| Power, sustained run | (no limit) | 30.1 mW, an estimate (macros 8.7 mW at 1.875 mW each when read and written every cycle) |
 | Testbench | every run passes | 17 of 17 items on the RTL, 24 of 24 on the synthesized and final netlists |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 23 of 30 (open), 20 of 20; the draw and the seven survivors of the 800 MHz grade |
@@ -150,11 +176,15 @@ estimates. What is open stands in [tb/pending](tb/pending). Known weaknesses:
   one by one. The layout tool reads such an AO32 arc on the paths from `axi_rid[3]`,
   `axi_rid[4]` and `ahb_hwdata[7]` up to 16 ps faster when its two inputs switch together
   ([runs/timing_models.rst](runs/timing_models.rst)).
-- At 1 GHz the flow's hold repair leaves -38.2 ps on the core reset into the fabric side's
-  reset synchronizer, a path that only the flow's constraints check; every sign-off mode exempts
-  it from hold, and the sign-off hold check passed.
-- The 1 GHz grade's setup margin is thin (+15.1 ps) on the east inputs, whose outside budget of
+- The 1 GHz grade's setup margin is thin (+14.6 ps) on the east inputs, whose outside budget of
   625 ps leaves 375 ps inside the block.
+- In revision A0 the 800 MHz grade's worst setup path, `rst_n` into the fabric's reset
+  synchronizer in scan capture, starts with three hold buffers that hold repair put on the
+  `rst_n` input for the reset's hold paths into the core. It meets by 27.8 ps, against 84.0 ps in
+  1.1.1 ([runs/spares_a0.rst](runs/spares_a0.rst)).
+- Spare modules stand 18.8 by 19.1 um apart, so a logic cell can be up to 16.5 um from the
+  nearest spare of a type, against the 15 um that the plan estimated, and they take 0.56% of the
+  die against an estimate of under 0.5%.
 - The clock crossings are checked in zero-delay simulation with the core clock stopped, slow and
   at speed; metastability is argued, not simulated.
 - An ECO round's sign-off (`make eco-signoff`) leaves out the bench, gate-level simulation, power,
