@@ -87,6 +87,7 @@ FORCE:
 FIRST_RULES := tools/pnr.mk tools/synth.mk
 include $(wildcard $(FIRST_RULES))
 include $(filter-out $(FIRST_RULES),$(sort $(wildcard tools/*.mk)))
+include eco/a1.mk
 
 # Macro power views
 $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIBS),clock $(CLOCK_PERIOD_PS) ps)

@@ -1,0 +1,22 @@
+# Revision A1 of the 1 GHz grade: A0's routed layout with the core-register read time-out made
+# as a metal-only change, its RTL and bench patched in eco/
+include = ["signoff/idmap_1g.limits.toml", "signoff/idmap_common.toml"]
+design = "build/a1_src/design_1g.json"
+name = "idmap_1g_a1"
+
+# Four times the default time-outs, for about 9,000 registers, 128-entry lists and 11 macros
+patience = 4
+
+[vars]
+grade = "idmap_1g"
+build = "build/idmap_1g"
+handoff = "handoff/idmap_1g_a1"
+clock_period_ps = "1000"
+netlist = "build/idmap_1g/a1/synth/idmap.v"
+layout = "build/idmap_1g/a1/7_a1.def"
+
+[files]
+synth = "$netlist"
+def = "$layout"
+gds = "build/idmap_1g/a1/7_a1.gds"
+
