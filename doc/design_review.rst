@@ -307,3 +307,45 @@ Neither changes the RTL, the constraints or a layout.
        tolerance is unchanged.
      - ``make check-models`` at both grades: every arc within 1.5 ps of the routed block, the
        most optimistic 0.2 ps (before: 16.2 ps pessimistic at 1 GHz, 7.4 ps at 800 MHz)
+
+Review of release 1.2
+=====================
+
+The plan for release 1.2, spare cells in revision A0 and a time-out of core-register reads
+added as a metal-only change in revision A1, was read against the requirements, the released
+implementation and the released interface specification. The findings below are fixed in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - ECO-02
+     - high
+     - Read A times out with ``clk`` stopped, and its request stays high. Read B waits behind
+       it. ``clk`` runs again, and A's handshake ends in the cycle in which B times out.
+       ``read_start`` then sets ``read_request``, ``read_owned`` and ``read_select`` for B
+       while B ends with ERROR, because ``read_start`` outranks every clear of ``read_owned``
+       but the fabric reset. Read C of another register then takes B's answer with OKAY.
+     - In a time-out cycle ``read_start`` is blocked and ``read_owned`` is cleared with
+       priority. The interface specification states it (Read time-out in revision A1).
+     - ``registers`` in A1's testbench: ``clk`` restarted at each of the last 32 cycles of B's
+       wait, so that A's handshake ends in each of B's last 16 cycles, and read C checked
+       against the reference model. The planted fault ``a1_start_in_timeout`` (``read_start``
+       not blocked) fails it
+   * - ECO-04
+     - medium
+     - The plan's bound of about 1.6 MHz fails for the first read after a fabric reset that
+       met a request in flight. Its wait covers three half-handshakes, about 9 ``clk`` and
+       9 ``fab_clk`` cycles. At 625 ns that is about 5.67 us, over the 5.12 us time-out, so
+       the read ends with ERROR.
+     - The specification states 2 MHz, derived from that case (Clocks and resets, Read
+       time-out in revision A1).
+     - ``registers`` in A1's testbench: fabric resets in a read with ``clk`` at 500 ns, after
+       which every next read is served; with ``clk`` stopped, ERROR after 1,024 ``fab_clk``
+       cycles

@@ -3,7 +3,9 @@ Transaction-ID mapper: ports, registers and ordering
 ====================================================
 
 This document gives what you see at the ports and registers of ``idmap``, fully enough to
-verify the block from it. Each port is sampled and driven on the rising edge of its
+verify the block from it. It describes revision A0, the released design, and revision A1 of
+release 1.2 wherever the two differ, which is only in the time-out of a core-register read (Read
+time-out in revision A1). Each port is sampled and driven on the rising edge of its
 clock, except ``tap_tdo``, which changes on the falling edge of TCK. A handshake completes at
 a rising edge at which valid and ready are both high. Outputs that carry a payload hold their
 last value while their valid is low. Only the valids, the readies, ``ahb_hreadyout``,
@@ -534,7 +536,59 @@ to ``fab_clk``. A stopped core clock can't answer, so a read holds its wait stat
 runs again and then returns the current value. A fabric reset abandons a read in its wait states,
 and the next read returns its own register, however slow ``clk`` is. The handshake of the
 abandoned read still runs to its end, because the core may take the request long after the
-reset, and its value is dropped. A core-register read after the reset waits for that.
+reset, and its value is dropped. A core-register read after the reset waits for that. Revision
+A1 bounds these waits, as described next.
+
+Read time-out in revision A1
+----------------------------
+
+Revision A1 ends a core-register read that the core has not answered in time with an ERROR
+response, so that a stopped or very slow ``clk`` no longer hangs the fabric bus. Everything else
+at the ports and registers is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Case
+     - Revision A0
+     - Revision A1
+   * - Core-register read with ``clk`` at 2 MHz (500 ns) or faster
+     - Served
+     - Served, never cut short
+   * - Core-register read that gets no answer within 1,024 wait states (``clk`` stopped, or
+       slower than 2 MHz)
+     - Holds its wait states until ``clk`` runs again, then served
+     - ERROR response after 1,024 wait states
+   * - Core-register read after one that timed out
+     - Does not occur
+     - Waits for the earlier request's handshake to end, then sends its own. Served once
+       ``clk`` runs, and ERROR after 1,024 wait states while it does not
+   * - STATUS or counter access during a core reset, SLOT_LIMIT write, ID or SLOT_LIMIT read
+     - As described above
+     - Unchanged
+
+The slave counts the wait states of each core-register read in ``fab_clk`` cycles. The count
+starts at zero with each read, runs only while the read waits, and is cleared by ``fab_rst_n``.
+A read whose answer has arrived by the end of its 1,024th wait state is served with OKAY. One
+without an answer by then, 5.12 us into its wait at 200 MHz, ends with the two-cycle ERROR
+response. ``ahb_hreadyout`` is then low for 1,025 cycles, the last of them with ``ahb_hresp``
+high, and ``ahb_hrdata`` is not defined. The time-out is a fixed value and has no register.
+
+The time-out does not withdraw the read's request to the core. Its four-phase handshake ends
+whenever ``clk`` runs, and its answer is dropped, as after a fabric reset. The next core-register
+read waits for that handshake before it sends its own request. With ``clk`` still stopped it
+therefore also ends with ERROR after 1,024 wait states, and once ``clk`` runs it is served with
+its own register.
+
+In the cycle in which a read times out, no request starts (``read_start`` is blocked) and the
+slave drops its claim on the answer in flight (``read_owned`` clears, with priority over every
+set). A handshake that ends in that cycle therefore can't start a request for the read that is
+ending, whose answer the next read would otherwise take as its own.
+
+With ``clk`` at 2 MHz (a 500 ns period) or faster, no read is ever cut short. The longest wait is
+that of the first read after a fabric reset that met a request in flight, which the
+specification derives (Clocks and resets, Read time-out in revision A1).
 
 Test access port and memory BIST
 ================================
@@ -705,7 +759,13 @@ list or resource, or states that their order is free.
    * - An AHB access in the first ``fab_clk`` cycle after ``fab_rst_n`` rises
      - Served. A core-register access waits until a handshake that the reset met has ended
        and the core's acknowledge reads low, which takes about six ``fab_clk`` cycles with
-       ``clk`` at 800 MHz.
+       ``clk`` at 800 MHz. In revision A1 a core-register read that has waited 1,024 cycles
+       ends with ERROR, which can happen only with ``clk`` stopped or slower than 2 MHz.
+   * - A core-register read whose answer arrives in its 1,024th wait state (revision A1)
+     - Served with OKAY. The time-out acts only on a read without an answer.
+   * - A handshake that ends in the cycle in which the waiting read times out (revision A1)
+     - The read ends with ERROR and no request starts for it. The next read sends its own
+       request and returns its own register.
    * - A TAP reset alone, in mid-traffic
      - The TAP enters Test-Logic-Reset and a BIST run is aborted, with the macros returned to
        function and the request channel released. Traffic goes on.

@@ -18,6 +18,12 @@ The block is built flat in ASAP7 in two speed grades from one RTL, ``idmap`` at 
 an IEEE 1149.1 TAP. A control port on AHB-Lite holds identification, status, a slot limit
 and event counters.
 
+Release 1.2 has two revisions in each grade. Revision A0 is the released RTL, with spare cells
+added to its layout. Revision A1 adds a time-out to core-register reads on the control port,
+built as a metal-only change on A0's routed layout (see Read time-out in revision A1). The
+repository's RTL is A0's, and A1's changes to the RTL, the reference model and the testbench are
+patches that the build applies to a copy of it.
+
 The ports, the registers and the outcome of every case in which requests meet on one
 address or resource are given in the interface specification. This document describes how
 the block works and how it is built. The notes for chip integration are in the integration
@@ -261,11 +267,60 @@ is in reset.
      - Returns the AHB-Lite registers to their reset values while traffic goes on. The reset
        value of SLOT_LIMIT is sent to the core. The first transfer after the reset is served.
        A register-read or slot-limit handshake that the reset meets runs to its end, and a
-       read's value is dropped. A core-register access then waits for that.
+       read's value is dropped. A core-register access then waits for that. In revision A1
+       that wait ends with ERROR after 1,024 ``fab_clk`` cycles, which only a ``clk`` slower
+       than 2 MHz allows.
    * - ``tap_trst_n``
      - Puts the TAP in Test-Logic-Reset with BYPASS selected and aborts a BIST run in
        progress. The macros return to function and the request channel is released. Traffic
        goes on.
+
+Read time-out in revision A1
+----------------------------
+
+In revision A0 a core-register read holds its wait states until the core answers, so a stopped
+``clk`` hangs the fabric bus. Revision A1 ends such a read with the two-cycle ERROR response
+after 1,024 ``fab_clk`` cycles of wait (5.12 us). A 10-bit counter in the AHB-Lite slave counts
+the wait states of the read in progress. It is held at zero outside a read's wait, so it
+restarts with each read, and ``fab_rst_n`` clears it. The value is fixed and has no register,
+which keeps the change to 10 flip-flops and about 30 gates in the ``fab_clk`` domain, within
+reach of the spare cells.
+
+The time-out does not withdraw the request. Its handshake ends whenever ``clk`` runs, and its
+answer is dropped through ``read_owned``, the flag that already drops the answer to a request
+that a fabric reset left behind. A later core-register read waits for that handshake, as every
+read does, and then sends its own request. In the cycle of a time-out ``read_start`` is blocked
+and ``read_owned`` is cleared, so the clear has priority over every set. Without the block, a
+handshake that ended in that cycle would start an owned request for the read that is ending,
+and the next read would take its answer as its own. An access during a core reset keeps its
+immediate ERROR, a slot-limit write is posted as before, and the BIST hold still has no
+time-out.
+
+A read is never cut short while its longest wait fits within the time-out. The longest wait is
+that of the first read after a fabric reset that met a request in flight. The reset's request
+must be taken and acknowledged, its acknowledge must fall, and the read's own request must be
+taken and acknowledged. Each of these three half-handshakes passes a two-stage synchronizer and
+a register on each side, which takes up to three ``clk`` and three ``fab_clk`` cycles, so the
+wait is about 9 ``clk`` and 9 ``fab_clk`` cycles. The limit below follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``clk``
+     - Longest wait, 9 x T\ :sub:`clk` + 9 x 5 ns
+     - Against 1,024 x 5 ns = 5.12 us
+   * - 500 ns (2 MHz), the stated bound
+     - 4.55 us (909 cycles)
+     - Served
+   * - 564 ns
+     - 5.12 us
+     - The edge
+   * - 625 ns (1.6 MHz)
+     - 5.67 us
+     - Can end with ERROR
+
+A core-register read is therefore never cut short with ``clk`` at 2 MHz or faster.
 
 Test
 ====

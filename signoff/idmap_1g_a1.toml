@@ -20,3 +20,13 @@ synth = "$netlist"
 def = "$layout"
 gds = "build/idmap_1g/a1/7_a1.gds"
 
+# The time-out, each seen to fail the patched bench
+[[fault]]
+name = "a1_timeout_disabled"
+build = "tclsh tests/faults/a1_timeout_disabled.tcl"
+fails = "bench"
+
+[[fault]]
+name = "a1_start_in_timeout"
+build = "tclsh tests/faults/a1_start_in_timeout.tcl"
+fails = "bench"
