@@ -148,10 +148,11 @@ run_steps = passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The 800 MHz grade's bench and layout steps, then the 1 GHz grade's bench and its flow through
-# placement. Coverage and mutants run at 800 MHz only, since the RTL is one for both grades. The
-# bench runs at both periods, because its waits across clocks must hold at either.
-CI_STEPS := bench place equivalence early check
+# The 800 MHz grade's bench and layout steps, revision A1's bench on the patched copy, then the
+# 1 GHz grade's bench and its flow through placement. Coverage and mutants run at 800 MHz only,
+# since the RTL is one for both grades. The bench runs at both periods, because its waits across
+# clocks must hold at either.
+CI_STEPS := bench place equivalence early check a1-bench-only
 CI_GRADE_STEPS := bench-only place equivalence early check
 ci:
 	@$(call run_steps,$(CI_STEPS) $(foreach step,$(CI_GRADE_STEPS),grade-1g-$(step)),ci)
