@@ -57,7 +57,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -bridge_antennas -
 
 # Free the held nets beside each marker that the route leaves, and route again, in up to three
 # rounds with a wider window each time. Pins that sit close together in a spare module can be
-# out of reach while a neighbour's wires are held.
+# out of reach while a neighbour's wires are held. Clock nets stay held, so that no latency moves.
 proc read_markers {file} {
   set boxes {}
   set channel [open $file]
@@ -81,7 +81,7 @@ for {set round 1} {$round <= 3 && $markers > 0} {incr round} {
   }
   set freed {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet* [$net getName]]} {
       continue
     }
     set near 0
@@ -127,6 +127,15 @@ foreach name $routed {
 }
 close $file
 puts "A1 nets routed: [llength $routed]"
+set removed 0
+set channel [open $results/touched_nets.txt]
+while {[gets $channel name] >= 0} {
+  if {[$block findNet $name] eq "NULL"} {
+    incr removed
+  }
+}
+close $channel
+puts "A1 nets touched in all: [expr {[llength $routed] + $removed}], of them $removed removed"
 
 write_def $results/7_a1_routes.def
 puts "A1 route: wrote $results/7_a1_routes.def"

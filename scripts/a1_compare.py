@@ -1,5 +1,6 @@
 """A1 against A0: wires of the untouched nets, cells, and clock latencies."""
 
+import re
 import statistics
 import sys
 
@@ -31,6 +32,13 @@ def sections(path):
     return texts, nets
 
 
+def split_entry(lines):
+    """A net's pins, in any order, and the text of its wires."""
+    text = "".join(lines)
+    head, plus, rest = text.partition("+")
+    return frozenset(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)), plus + rest
+
+
 def latencies(path):
     table = {}
     with open(path) as handle:
@@ -58,7 +66,7 @@ def main():
 
     # Every net that was not routed again keeps its wires
     untouched = [name for name in a0_nets if name not in routed and name in a1_nets]
-    changed = [name for name in untouched if a0_nets[name] != a1_nets[name]]
+    changed = [name for name in untouched if split_entry(a0_nets[name]) != split_entry(a1_nets[name])]
     removed = [name for name in a0_nets if name not in a1_nets]
     stray = [name for name in a1_nets if name not in a0_nets and name not in routed]
     failures += bool(changed) + bool(stray)

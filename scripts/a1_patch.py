@@ -8,6 +8,7 @@ import os
 import random
 import re
 import sys
+import time
 
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
@@ -395,6 +396,132 @@ def write_edits(mapped_path, out_path):
     print(f"a1_patch: {len(mapped.connections)} mapped gates and aliases in {out_path}", flush=True)
 
 
+def cut_name(netlist, cells, driver):
+    """Variable name of a net that a cone stops at, or None for a gate that the cone goes through."""
+    inst, pin = driver
+    if inst == "PORT":
+        return "port:" + plain(pin)
+    master = netlist.masters[inst]
+    if master == "ASSIGN":
+        return None
+    cell = cells.get(master)
+    if cell is None or cell["sequential"] or cell["outputs"].get(pin) is None:
+        return "register:" + register_key(inst) + "/" + pin
+    return None
+
+
+def gate_inputs_of(netlist, cells, inst):
+    if netlist.masters[inst] == "ASSIGN":
+        return [netlist.connections[inst]["A"]]
+    return [netlist.connections[inst][name] for name in cells[netlist.masters[inst]]["inputs"]
+            if netlist.connections[inst].get(name)]
+
+
+def supports(netlist, cells, numbers):
+    """For every net, the variables that its cone reaches, as bits of one integer."""
+    found = {}
+    for net in list(netlist.driver) + list(netlist.loads):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in found:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(top)
+            if top.startswith("1'b") or driver is None:
+                found[top] = 0
+                stack.pop()
+                continue
+            name = cut_name(netlist, cells, driver)
+            if name is not None:
+                found[top] = 1 << numbers.setdefault(name, len(numbers))
+                stack.pop()
+                continue
+            inputs = gate_inputs_of(netlist, cells, driver[0])
+            missing = [item for item in inputs if item not in found]
+            if missing:
+                stack.extend(missing)
+                continue
+            mask = 0
+            for item in inputs:
+                mask |= found[item]
+            found[top] = mask
+            stack.pop()
+    return found
+
+
+def truth_table(netlist, cells, compiled, net, order):
+    """The net's function over every value of the variables in order, as one integer."""
+    size = 1 << len(order)
+    full = (1 << size) - 1
+    patterns = {}
+    for index, name in enumerate(order):
+        block = 1 << index
+        unit = ((1 << block) - 1) << block
+        pattern = 0
+        for start in range(0, size, 2 * block):
+            pattern |= unit << start
+        patterns[name] = pattern
+    values = {}
+    stack = [net]
+    while stack:
+        top = stack[-1]
+        if top in values:
+            stack.pop()
+            continue
+        if top.startswith("1'b"):
+            values[top] = full if top == "1'b1" else 0
+            stack.pop()
+            continue
+        driver = netlist.driver.get(top)
+        if driver is None:
+            values[top] = 0
+            stack.pop()
+            continue
+        name = cut_name(netlist, cells, driver)
+        if name is not None:
+            values[top] = patterns[name]
+            stack.pop()
+            continue
+        inst, pin = driver
+        missing = [item for item in gate_inputs_of(netlist, cells, inst) if item not in values]
+        if missing:
+            stack.extend(missing)
+            continue
+        if netlist.masters[inst] == "ASSIGN":
+            values[top] = values[netlist.connections[inst]["A"]]
+        else:
+            cell = cells[netlist.masters[inst]]
+            inputs = {name: values.get(netlist.connections[inst].get(name), 0) for name in cell["inputs"]}
+            values[top] = eval(compiled[(netlist.masters[inst], pin)], {}, {"v": inputs}) & full
+        stack.pop()
+    return values[net], full
+
+
+EXACT_LIMIT = 20
+
+
+def same_function(first, first_net, second, second_net, inverted, context, limit=EXACT_LIMIT):
+    """Whether two nets of equal signature carry the same function (or its complement): proved over
+    every value where their cones reach few variables or different ones, else taken where they reach
+    the same ones."""
+    cells, compiled, names, first_supports, second_supports = context
+    first_support = first_supports.get(first_net, 0)
+    second_support = second_supports.get(second_net, 0)
+    both = first_support | second_support
+    count = bin(both).count("1")
+    if count > EXACT_LIMIT or (count > limit and first_support == second_support):
+        return first_support == second_support
+    order = []
+    while both:
+        lowest = both & -both
+        order.append(names[lowest.bit_length() - 1])
+        both ^= lowest
+    first_table, full = truth_table(first, cells, compiled, first_net, order)
+    second_table, _ = truth_table(second, cells, compiled, second_net, order)
+    return first_table == (full ^ second_table if inverted else second_table)
+
+
 def main():
     if sys.argv[1] == "edits":
         write_edits(sys.argv[2], sys.argv[3])
@@ -440,10 +567,17 @@ def main():
         return found
 
     print("a1_patch: drawing signatures", flush=True)
+    started = time.time()
     a0_values = signatures(a0, cells, compiled)
     a1_values = signatures(a1, cells, compiled)
     a0_sinks = sinks(a0)
     a1_sinks = sinks(a1)
+    numbers = {}
+    a0_supports = supports(a0, cells, numbers)
+    a1_supports = supports(a1, cells, numbers)
+    names = {index: name for name, index in numbers.items()}
+    print(f"a1_patch: signatures and supports in {time.time() - started:.0f} s", flush=True)
+    context = (cells, compiled, names, a1_supports, a0_supports)
 
     # Registers of A1 that A0 lacks
     a0_registers = {register_key(inst) for inst in a0.connections
@@ -493,7 +627,9 @@ def main():
             continue
         if key not in a0_sinks:
             sys.exit(f"a1_patch: A0 has no sink {key}")
-        if a1_values.get(net, 0) != a0_values.get(a0_sinks[key][1], 0) or depends_on_new(net):
+        a0_net = a0_sinks[key][1]
+        if a1_values.get(net, 0) != a0_values.get(a0_net, 0) or depends_on_new(net) \
+                or not same_function(a1, net, a0, a0_net, False, context, 12):
             changed.append((key, inst, net, a0_sinks[key]))
     removed = sorted(set(a0_registers) - {register_key(inst) for inst in a1.connections})
     removed = [name for name in removed if not name.startswith("spare_") and not name.startswith("scan_lockup")]
@@ -518,9 +654,9 @@ def main():
         if a0.masters[driver[0]].startswith("DLL") or driver[0].startswith("spare_"):
             continue
         place = a0.places.get(driver[0], (anchor_x, anchor_y))
-        distance = math.hypot(place[0] - anchor_x, place[1] - anchor_y)
-        if value not in index or distance < index[value][1]:
-            index[value] = (net, distance)
+        index.setdefault(value, []).append((math.hypot(place[0] - anchor_x, place[1] - anchor_y), net))
+    for candidates in index.values():
+        candidates.sort()
 
     # Walk each changed cone back to nets that A0 has
     inputs = {}
@@ -548,12 +684,11 @@ def main():
             seen[net] = "1'b1" if value == MASK else "1'b0"
             return seen[net]
         if not depends_on_new(net):
-            if value in index:
-                seen[net] = name_input(index[value][0])
-                return seen[net]
-            if (MASK ^ value) in index:
-                seen[net] = "~" + name_input(index[MASK ^ value][0])
-                return seen[net]
+            for inverted, key in ((False, value), (True, MASK ^ value)):
+                for distance, a0_net in index.get(key, []):
+                    if same_function(a1, net, a0, a0_net, inverted, context):
+                        seen[net] = ("~" if inverted else "") + name_input(a0_net)
+                        return seen[net]
         if driver is None or driver[0] == "PORT" or cells.get(a1.masters[driver[0]], {}).get("sequential"):
             sys.exit(f"a1_patch: no net of A0 carries {net}, driven by {driver}")
         inst, pin = driver
