@@ -717,6 +717,25 @@ proc slew_violators {} {
 # Aim well under the library's 320 ps, since the routes of the patch nets run longer than the
 # placement estimate
 set_max_transition 200 [current_design]
+# Take the nearest free spare that can serve as a buffer: a buffer, or an AND2x2 or OR2x2 with
+# both inputs on the net, since a module holds only two buffers
+proc take_buffer {point} {
+  set best {}
+  set best_distance 1e9
+  foreach master {BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R} {
+    foreach item [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}] {
+      set gap [distance [lindex $item 1] $point]
+      if {$gap < $best_distance} {
+        set best $master
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no free spare buffer left"
+  }
+  return [take_spare $best $point]
+}
 set buffered 0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
@@ -726,15 +745,20 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach net $nets {
     set driver [$net getFirstOutput]
-    set buffer [take_spare BUFx2_ASAP7_75t_R [center [$driver getInst]]]
+    set buffer [take_buffer [center [$driver getInst]]]
     set output [odb::dbNet_create $block "a1_[$buffer getName]_y"]
     foreach iterm [$net getITerms] {
       if {$iterm ne $driver} {
         rewire $iterm $output
       }
     }
-    rewire [$buffer findITerm A] $net
-    rewire [$buffer findITerm Y] $output
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        rewire $iterm $net
+      } elseif {[$iterm isOutputSignal]} {
+        rewire $iterm $output
+      }
+    }
     incr buffered
   }
   puts "A1 slew: round $round, [llength $nets] nets over the limit, each given a spare buffer"

@@ -501,15 +501,17 @@ def truth_table(netlist, cells, compiled, net, order):
 EXACT_LIMIT = 20
 
 
-def same_function(first, first_net, second, second_net, inverted, context, limit=EXACT_LIMIT):
+def same_function(first, first_net, second, second_net, inverted, context, limit=EXACT_LIMIT, wide=None):
     """Whether two nets of equal signature carry the same function (or its complement): proved over
     every value where their cones reach few variables or different ones, else taken where they reach
-    the same ones."""
+    the same ones, or as wide says where they reach more than can be proved."""
     cells, compiled, names, first_supports, second_supports = context
     first_support = first_supports.get(first_net, 0)
     second_support = second_supports.get(second_net, 0)
     both = first_support | second_support
     count = bin(both).count("1")
+    if count > EXACT_LIMIT and wide is not None:
+        return wide
     if count > EXACT_LIMIT or (count > limit and first_support == second_support):
         return first_support == second_support
     order = []
@@ -619,7 +621,8 @@ def main():
             stack.pop()
         return depends[net]
 
-    # Changed sinks
+    # Changed sinks. Synthesis may build a wide cone of unchanged logic on other variables than A0
+    # has, so such a cone counts as unchanged on its signature alone, and equivalence judges it.
     changed = []
     for key, (inst, net) in sorted(a1_sinks.items()):
         if key[0] in new_registers:
@@ -629,7 +632,7 @@ def main():
             sys.exit(f"a1_patch: A0 has no sink {key}")
         a0_net = a0_sinks[key][1]
         if a1_values.get(net, 0) != a0_values.get(a0_net, 0) or depends_on_new(net) \
-                or not same_function(a1, net, a0, a0_net, False, context, 12):
+                or not same_function(a1, net, a0, a0_net, False, context, 12, wide=True):
             changed.append((key, inst, net, a0_sinks[key]))
     removed = sorted(set(a0_registers) - {register_key(inst) for inst in a1.connections})
     removed = [name for name in removed if not name.startswith("spare_") and not name.startswith("scan_lockup")]
