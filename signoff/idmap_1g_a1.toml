@@ -30,3 +30,28 @@ fails = "bench"
 name = "a1_start_in_timeout"
 build = "tclsh tests/faults/a1_start_in_timeout.tcl"
 fails = "bench"
+
+# Held to A0's routed layout
+[frozen]
+start = "build/idmap_1g/flow/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "A1 changes only the metal of A0: every cell, fill cell, port and pin stays where A0 has it, and so does the supply mesh on M8 and M9"
+
+# No cell added, removed or moved, and no more nets rerouted than make a1 reports as touched
+# ('A1 nets touched in all')
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 181
