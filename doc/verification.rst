@@ -512,6 +512,148 @@ faults below show that each model can fail:
 
 The models leave error responses, resets, starvation and the full sizes to the testbench.
 
+Revision A1
+===========
+
+Revision A1 adds the read time-out of the interface specification (Read time-out in revision
+A1). Its changes to the RTL, the reference model and the testbench are patches to A0's sources.
+``make a1-src`` copies A0's RTL, reference model and testbench to ``build/a1_src``, applies the
+patches exactly and writes a design description of each grade that names the copy, and it stops
+if a patch does not apply. ``make a1-bench`` runs the testbench, coverage and mutants on the copy
+through the sign-off command, with A1's configuration of the grade (``GRADE``), and
+``make a1-bench-only`` runs the testbench alone, which CI runs at 1.25 ns. A0's testbench and
+RTL stay as they are, and ``make bench-only`` still judges them.
+
+Testbench cases
+---------------
+
+A1's testbench keeps every case of A0's with its expectation. None of them holds a read for
+1,024 cycles: the longest wait, a read after a fabric reset with ``clk`` at 320 ns, is at most
+9 x 320 + 9 x 5 = 2,925 ns, or 585 cycles. The ``registers`` run adds the cases below at its end.
+The bench's AHB-Lite master counts the cycles in which ``ahb_hreadyout`` is low, so a read that
+times out must show exactly 1,025, the 1,024 wait states and the ERROR response's first cycle.
+The reference model holds the time-out, the 2 MHz bound and the longest wait of 9 ``clk`` and
+9 ``fab_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Expected
+   * - READ_LINES read with ``clk`` stopped low, then WRITE_LINES once ``clk`` runs
+     - ERROR after 1,024 wait states, then WRITE_LINES with its own value, not the late
+       READ_LINES answer
+   * - The same with ``clk`` stopped high, and 40 ``fab_clk`` cycles for the late handshake
+       to end before a DEVICE_READS read
+     - ERROR, then DEVICE_READS with its own value
+   * - READ_LINES, DEVICE_READS and STATUS with ``clk`` stopped, then WRITE_LINES once it runs
+     - Three ERROR responses after 1,024 wait states each, then WRITE_LINES served, and every
+       counter as the reference model has it
+   * - ECO-02: read A times out with ``clk`` stopped, and ``clk`` restarts 32 to 1 ``fab_clk``
+       cycles before read B's time-out, counted from B's address phase, one cycle later at
+       each step. In B's last wait cycle ``clk`` drops to 80 ns. Read C follows B.
+     - B served with its own DEVICE_READS value, or ERROR after 1,024 wait states. Once B has
+       timed out at one restart, it times out at every later one, and the sweep must show
+       both outcomes. C returns its own WRITE_LINES value at every step.
+   * - ECO-04: a fabric reset at 63 points of a WRITE_LINES read with ``clk`` at 500 ns (every
+       cycle of the first 40, then every 16th up to 408), and a READ_LINES read in the first
+       cycle after each reset
+     - Every READ_LINES read served with its own value. The longest wait must exceed the
+       model's 9 x 500 + 9 x 5 ns less two ``clk`` periods (709 cycles), which shows that the
+       sweep met a request in flight at its worst.
+   * - ECO-04 with ``clk`` stopped: a fabric reset 4 cycles into a read, then READ_LINES in
+       the first cycle after it, and again once ``clk`` runs
+     - ERROR after 1,024 wait states, then served
+
+The ECO-02 sweep drops ``clk`` to 80 ns in B's last wait cycle because the bench's master does
+not pipeline a transfer behind an ERROR response. With ``clk`` at its own period, a request
+started at B's time-out would end within three ``fab_clk`` cycles, before the master presents
+C, and its answer would be lost unseen. At 80 ns it is still in flight when C begins, so C
+returns B's register if the time-out cycle starts a request. Whether the sweep reaches each of
+B's last 16 cycles can't be seen at the ports. A simulation of the sweep with a probe on the
+slave's handshake, which the committed bench does not contain, put the end of A's handshake at
+each cycle from 28 cycles before B's time-out to the time-out itself, and after it, at both
+core periods. The bench itself asserts that B is served at the early restarts and times out at
+the late ones.
+
+Planted faults
+--------------
+
+A1's configurations (``signoff/idmap_a1.toml``, ``signoff/idmap_1g_a1.toml``) plant two faults
+in the patched copy, and each must fail the bench. Each was shown on a copy of the project with
+the fault planted, by the testbench of the sign-off command at 1.25 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault
+     - Change
+     - Result
+   * - ``a1_timeout_disabled``
+     - The time-out never fires.
+     - ``registers`` fails, held at the first read with ``clk`` stopped until its 3 ms
+       watchdog. 16 of 17 items pass.
+   * - ``a1_start_in_timeout``
+     - ``read_start`` is not blocked in a time-out cycle.
+     - ``registers`` fails in the ECO-02 sweep with ``clk`` restarted 3 cycles before B's
+       time-out, where C returns B's DEVICE_READS value (0000000c) with OKAY. 16 of 17 items
+       pass.
+
+The same copy without a fault passes all 17 items (``make a1-bench-only``).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - A0 (``make bench``, each grade)
+     - A1 (``make a1-bench``, each grade)
+   * - Testbench items
+     - 17 of 17 at 1.25 and 1.0 ns
+     - 17 of 17 at 1.25 and 1.0 ns
+   * - Simulated time of ``registers``
+     - 1.21 ms
+     - 1.98 ms at 1.25 ns, 1.97 ms at 1.0 ns (watchdog 3 ms)
+   * - Coverage, lines and branches
+     - 99.8% and 99.8%
+     - 99.8% and 99.8% at both periods
+   * - Mutants over all modules (26 of 30 asked)
+     - 23 of 30 at both periods
+     - 23 of 30 at both periods
+   * - Mutants in control logic (14 of 20 asked)
+     - 20 of 20 at both periods
+     - 20 of 20 at both periods
+
+The A1 figures come from ``make a1-bench GRADE=idmap`` and ``make a1-bench GRADE=idmap_1g`` on
+commit c4f2ad1, and the A0 figures from the release 1.1.1 build. A1's draw equals A0's, with the
+register-read select at its new line, and no mutant falls in the time-out logic. Every verdict
+is A0's but one: the core side's request synchronizer stuck at 0, which hung the bench in A0,
+now fails a run, since the read ends with ERROR. The seven survivors are A0's, for the reasons
+given under Mutants and coverage. The mutant bar is therefore missed in A1 as in A0, and the
+item stands on the pending list for both A1 configurations. ``make bench-only`` passed A0's
+testbench on the unchanged RTL after these runs, 17 of 17 at 1.25 ns.
+
+Weaknesses
+----------
+
+* No drawn mutant reaches the time-out logic, so only the two planted faults and the cases
+  above show that the bench sees it. A mutant that drops ``fab_rst_n`` from the counter's clear
+  would change nothing at the ports, since a fabric reset also clears the read's wait and the
+  counter clears one cycle later.
+* The ECO-02 sweep depends on the 80 ns drop. At full speed, only a pipelined master would
+  catch a request started in a time-out cycle.
+* The ECO-04 sweep starts each cut read just after a ``clk`` edge and does not sweep the phase
+  of the request against ``clk``. Its longest wait, 898 cycles at 500 ns, lies within 11 cycles
+  of the derived bound of 909.
+* A1's testbench has run only through the sign-off command's simulator on the RTL. The gate-level
+  runs of A1's netlists, the four-state simulator and the faults check of a whole A1 sign-off
+  belong to A1's layout.
+
 What is not yet run
 ===================
 
