@@ -767,7 +767,8 @@ estimate_parasitics -placement
 puts "A1 slew: $buffered spare buffers, [llength [slew_violators]] nets left over the limit by the placement estimate"
 
 # Pad the hold paths into the registers and latches on changed nets that end under the flow's
-# margin, each with the spare hold buffer nearest its end, where setup has room for it
+# margin, each with the spare hold buffer nearest its end, where setup has room for it. A scan
+# input takes a plain buffer, which the chain checks follow.
 set hold_margin 15.0
 set padded 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -794,6 +795,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach iterm $short {
     set master [expr {[llength [dict get $free HB1xp67_ASAP7_75t_R]] ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    if {[[$iterm getMTerm] getName] eq "SI" && [llength [dict get $free BUFx2_ASAP7_75t_R]]} {
+      set master BUFx2_ASAP7_75t_R
+    }
     set buffer [take_spare $master [center [$iterm getInst]]]
     set output [odb::dbNet_create $block "a1_[$buffer getName]_y"]
     rewire [$buffer findITerm A] [$iterm getNet]

@@ -1,6 +1,6 @@
 # Deliberate layout bug: a spare flop that A1 uses is left off its chain
-# The first used spare flop of A1's chains is bypassed in the placed view of A1, its scan input
-# tied low again, and the chain description leaves it out.
+# The first used spare flop of A1's chains that a flop follows is bypassed in the placed view of
+# A1, its scan input tied low again, and the chain description leaves it out.
 source [file join [file dirname [info script]] edit.tcl]
 set folder [lindex $argv 0]/a1
 
@@ -20,10 +20,14 @@ while {[gets $channel line] >= 0} {
     continue
   }
   set cells [lrange $line 3 end]
-  set index [lsearch -regexp $cells {^spare_\d+_\d+_[01]$}]
-  if {$index >= 0} {
-    set spare [lindex $cells $index]
+  foreach index [lsearch -all -regexp $cells {^spare_\d+_\d+_[01]$}] {
     set next [lindex $cells [expr {$index + 1}]]
+    if {![string match spare_*_20 $next] && ![string match scan_lockup_* $next]} {
+      set spare [lindex $cells $index]
+      break
+    }
+  }
+  if {$spare ne {}} {
     break
   }
 }
@@ -36,7 +40,7 @@ puts "fault: leaving $spare off its chain, ahead of $next"
 
 # Bypass it: the next cell takes its scan input, and its own goes back to the module's tie net
 set def $folder/7_a1_placed.def
-set next_pin "( [def_name $next] [expr {[string match spare_*_20 $next] || [string match scan_lockup* $next] ? {D} : {SI}}] )"
+set next_pin "( [def_name $next] SI )"
 set spare_pin "( $spare SI )"
 plant $def " [pattern_of $next_pin]" {}
 plant $def [pattern_of $spare_pin] $next_pin
