@@ -283,7 +283,7 @@ In revision A0 a core-register read holds its wait states until the core answers
 after 1,024 ``fab_clk`` cycles of wait (5.12 us). A 10-bit counter in the AHB-Lite slave counts
 the wait states of the read in progress. It is held at zero outside a read's wait, so it
 restarts with each read, and ``fab_rst_n`` clears it. The value is fixed and has no register,
-which keeps the change to 10 flip-flops and about 30 gates in the ``fab_clk`` domain, within
+which keeps the change to 10 flip-flops and a few dozen gates in the ``fab_clk`` domain, within
 reach of the spare cells.
 
 The time-out does not withdraw the request. Its handshake ends whenever ``clk`` runs, and its
