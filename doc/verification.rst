@@ -635,14 +635,23 @@ register-read select at its new line, and no mutant falls in the time-out logic.
 is A0's but one: the core side's request synchronizer stuck at 0, which hung the bench in A0,
 now fails a run, since the read ends with ERROR. The seven survivors are A0's, for the reasons
 given under Mutants and coverage. The mutant bar is therefore missed in A1 as in A0, and the
-item stands on the pending list for both A1 configurations. ``make bench-only`` passed A0's
-testbench on the unchanged RTL after these runs, 17 of 17 at 1.25 ns.
+item stands on the pending list for both A1 configurations. With those rows a second
+``make a1-bench GRADE=idmap`` ends with the mutant check open and the same figures.
+``make bench-only`` passed A0's testbench on the unchanged RTL after these runs, 17 of 17 at
+1.25 ns.
+
+Since the draw missed the new logic, a second draw was made at 1.25 ns for review
+(``--seed 2``, mutants alone). It caught 25 of 30 over all modules and 16 of 20 in control
+logic, and its one mutant in the time-out logic, ``read_timeout`` inverted, failed the
+``latency`` run. Its survivors all lie in A0's logic (the R intake's burst flags after a core
+reset, a staging count's reset value, the reorder buffer's beat select and the slot-limit
+synchronizer), which the two revisions share.
 
 Weaknesses
 ----------
 
-* No drawn mutant reaches the time-out logic, so only the two planted faults and the cases
-  above show that the bench sees it. A mutant that drops ``fab_rst_n`` from the counter's clear
+* The sign-off draw places no mutant in the time-out logic, and the review draw one, so
+  mainly the two planted faults and the cases above show that the bench sees it. A mutant that drops ``fab_rst_n`` from the counter's clear
   would change nothing at the ports, since a fabric reset also clears the read's wait and the
   counter clears one cycle later.
 * The ECO-02 sweep depends on the 80 ns drop. At full speed, only a pipelined master would
