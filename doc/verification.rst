@@ -643,25 +643,25 @@ item stands on the pending list for both A1 configurations. With those rows a se
 Since the draw missed the new logic, a second draw was made at 1.25 ns for review
 (``--seed 2``, mutants alone). It caught 25 of 30 over all modules and 16 of 20 in control
 logic, and its one mutant in the time-out logic, ``read_timeout`` inverted, failed the
-``latency`` run. Its survivors all lie in A0's logic (the R intake's burst flags after a core
-reset, a staging count's reset value, the reorder buffer's beat select and the slot-limit
-synchronizer), which the two revisions share.
+``latency`` run. Its survivors all lie in A0's logic, which the two revisions share: the R
+intake's burst flags after a core reset and its popped ID, a staging count's reset value, the
+reorder buffer's beat select and the slot-limit synchronizer.
 
 Weaknesses
 ----------
 
 * The sign-off draw places no mutant in the time-out logic, and the review draw one, so
-  mainly the two planted faults and the cases above show that the bench sees it. A mutant that drops ``fab_rst_n`` from the counter's clear
-  would change nothing at the ports, since a fabric reset also clears the read's wait and the
-  counter clears one cycle later.
+  mainly the two planted faults and the cases above show that the bench sees it. A mutant that
+  drops ``fab_rst_n`` from the counter's clear would change nothing at the ports, since a
+  fabric reset also clears the read's wait and the counter clears one cycle later.
 * The ECO-02 sweep depends on the 80 ns drop. At full speed, only a pipelined master would
   catch a request started in a time-out cycle.
 * The ECO-04 sweep starts each cut read just after a ``clk`` edge and does not sweep the phase
   of the request against ``clk``. Its longest wait, 898 cycles at 500 ns, lies within 11 cycles
   of the derived bound of 909.
-* A1's testbench has run only through the sign-off command's simulator on the RTL. The gate-level
-  runs of A1's netlists, the four-state simulator and the faults check of a whole A1 sign-off
-  belong to A1's layout.
+* A1's testbench has run only in the sign-off command's simulator, on the RTL. Gate-level runs
+  of A1's netlists, a run in the four-state simulator and the faults check itself are left to
+  A1's whole sign-off, which needs A1's layout.
 
 What is not yet run
 ===================
