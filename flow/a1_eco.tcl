@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 load_design $::env(A1_START)/6_final.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set patch_dir $::env(A1_PATCH_DIR)
 
