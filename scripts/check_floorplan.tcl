@@ -455,6 +455,18 @@ proc fed_by {net source} {
   return [expr {[source_of $net] eq [list $source 0]}]
 }
 
+# Follow a clock net back through the tree's buffers, which the fabric tree's delay chain makes deep
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [net_of [$driver getInst] A]
+  }
+  return $net
+}
+
 # Check the chains: count, balance, links, lockups and ends
 set problems {}
 set lengths {}
@@ -488,7 +500,7 @@ foreach chain $chains {
       if {![fed_by [net_of $inst D] $previous_net]} {
         lappend problems "lockup $name is not fed by the cell before it"
       }
-      if {[net_of $inst CLK] ne $previous_clock_net} {
+      if {[clock_root [net_of $inst CLK]] ne [clock_root $previous_clock_net]} {
         lappend problems "lockup $name is not clocked by the flop before it"
       }
       set previous_net [net_of $inst Q]
