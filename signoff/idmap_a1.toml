@@ -31,6 +31,14 @@ name = "a1_start_in_timeout"
 build = "tclsh tests/faults/a1_start_in_timeout.tcl"
 fails = "bench"
 
+# A used spare flop left off its chain, seen to fail the floorplan and scan check on A1's placed view
+[[fault]]
+name = "a1_spare_off_chain"
+build = "tclsh tests/faults/a1_spare_off_chain.tcl $build"
+command = "make a1-check-floorplan GRADE=$grade"
+says = "FAIL chains"
+needs = ["$build/a1/7_a1_placed.def", "$build/a1/scan_chains.txt", "$build/a1/start/1_floorplan.def"]
+
 # Held to A0's routed layout
 [frozen]
 start = "build/idmap/flow/6_final.def"
