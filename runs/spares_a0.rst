@@ -200,8 +200,11 @@ Sign-off
 Each grade was judged on a fresh clone of commit 104d907 beside a copy of the locked limits. The
 clone was built by make (synthesis, layout, hand-off views), and the layouts came out byte for
 byte equal to those of the working tree. The whole sign-off command then ran with ``--record``,
-one grade at a time, at ten jobs, and the clone's own checks ran beside the other grade's
-sign-off. The release bars followed, again one grade at a time.
+one grade at a time, at ten jobs. The release bars followed in the same clones, again one grade
+at a time. The project's own checks of ``make signoff`` (equivalence, floorplan and scan,
+SLVT share, spares, reset X, BIST through the TAP, scan shift, monitors, hand-off descriptions
+and views, and the IR description) ran in each clone beside the other grade's sign-off, and all
+passed in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +216,9 @@ sign-off. The release bars followed, again one grade at a time.
    * - Whole sign-off
      - SIGNOFF OPEN, 29 passed, open: mutants (21:12 to 21:52 UTC)
      - SIGNOFF OPEN, 29 passed, open: mutants (21:54 to 22:30 UTC)
+   * - Release bars
+     - SIGNOFF FAIL, 30 passed, failed: mutants, record 21 of 21 (22:33 to 23:22 UTC)
+     - SIGNOFF FAIL, 30 passed, failed: mutants, record 21 of 21 (23:22 to 23:58 UTC)
    * - Worst setup
      - +27.8 ps, capture at SS, ``rst_n`` into the fabric's reset synchronizer; func +72.4 ps,
        ``axi_rvalid`` into the R data register
@@ -287,5 +293,7 @@ latches. The tied inputs and open outputs of the spares needed no entry, and nei
 equivalence checks nor the timing checks needed one. The planted faults now include
 ``spare_module_removed``, which fails the spare check.
 
-The 1 GHz grade's setup slack is where it was. The 800 MHz grade's lost 56 ps, all in the capture
+Under the release bars nothing may stay open, so both grades end with SIGNOFF FAIL on the mutant
+item alone, as 1.1.1 did. Neither grade is signed off. The 1 GHz grade's setup slack is where it
+was. The 800 MHz grade's lost 56 ps, all in the capture
 path into the fabric's reset synchronizer described above, and still meets by 27.8 ps.

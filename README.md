@@ -38,8 +38,9 @@ routed database, follows.
 - Each grade was judged by the whole sign-off command on a fresh clone of commit 104d907 with
   `--record`, one at a time, and then with `--release`
   ([runs/spares_a0.rst](runs/spares_a0.rst)). Both end as 1.1.1 did, with SIGNOFF OPEN on the
-  mutant score alone, and SIGNOFF FAIL on it under the release bars. Neither grade is
-  **signed off**.
+  mutant score alone (29 checks passed), and SIGNOFF FAIL on it alone under the release bars
+  (30 passed, the record check among them). The project's own checks passed in both clones.
+  Neither grade is **signed off**.
 
 | Grade | Worst setup | Worst hold | 1.1.1 setup, hold |
 |---|---|---|---|
