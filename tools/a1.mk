@@ -148,3 +148,60 @@ a1:
 	@$(MAKE) --no-print-directory a1-layout
 
 .PHONY: a1 a1-check-floorplan a1-check-scan a1-check-bist
+
+# Hand-off views of A1 in a folder of their own, each in a laypnr session of its own. The view
+# sessions read 6_final.odb and 6_final.spef from FLOW_DIR, so A1's are copied under those names.
+A1_VIEW_SOURCE := $(A1_DIR)/view
+A1_HANDOFF_DIR := $(A1_DIR)/handoff
+A1_HANDOFF_COMMITTED := handoff/$(GRADE)_a1
+A1_HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(A1_HANDOFF_DIR)/idmap_$(mode).sdc)
+A1_HANDOFF_MODELS := $(foreach corner,ss tt ff,$(A1_HANDOFF_DIR)/idmap_func_$(corner).lib) \
+  $(foreach corner,ss ff,$(A1_HANDOFF_DIR)/idmap_shift_$(corner).lib)
+
+$(A1_VIEW_SOURCE)/6_final.odb $(A1_VIEW_SOURCE)/6_final.spef &: $(A1_DB) $(A1_DIR)/7_a1.spef
+	@mkdir -p $(A1_VIEW_SOURCE)
+	cp $(A1_DB) $(A1_VIEW_SOURCE)/6_final.odb
+	cp $(A1_DIR)/7_a1.spef $(A1_VIEW_SOURCE)/6_final.spef
+
+define a1_view
+	@mkdir -p $(A1_HANDOFF_DIR)
+	@echo "laypnr: A1 $(2) $(3)"
+	@$(1) FLOW_DIR=$(A1_VIEW_SOURCE) HANDOFF_DIR=$(A1_HANDOFF_DIR) laypnr -threads $(VIEW_THREADS) -exit flow/$(2).tcl \
+	  > $(A1_HANDOFF_DIR)/$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(A1_HANDOFF_DIR)/$(2)_$(3).log; echo "laypnr: A1 $(2) failed, see $(A1_HANDOFF_DIR)/$(2)_$(3).log"; exit 1; }
+	@grep '^Views' $(A1_HANDOFF_DIR)/$(2)_$(3).log
+endef
+
+$(A1_HANDOFF_DIR)/idmap_%.sdc: $(A1_VIEW_SOURCE)/6_final.odb $(CONSTRAINTS) $(DESIGN) flow/views_sdc.tcl
+	$(call a1_view,VIEW_MODE=$*,views_sdc,$*)
+
+$(A1_HANDOFF_DIR)/idmap_func_%.lib: $(A1_VIEW_SOURCE)/6_final.odb $(A1_HANDOFF_DIR)/idmap_func.sdc flow/views.tcl $(VIEW_TIMING_TCL)
+	$(call a1_view,VIEW_MODE=func VIEW_CORNER=$* VIEW_TIMING_TCL=$(VIEW_TIMING_TCL),views,func_$*)
+
+$(A1_HANDOFF_DIR)/idmap_shift_%.lib: $(A1_VIEW_SOURCE)/6_final.odb $(A1_HANDOFF_DIR)/idmap_shift.sdc flow/views.tcl $(VIEW_TIMING_TCL)
+	$(call a1_view,VIEW_MODE=shift VIEW_CORNER=$* VIEW_TIMING_TCL=$(VIEW_TIMING_TCL),views,shift_$*)
+
+$(A1_HANDOFF_DIR)/idmap.lef $(A1_HANDOFF_DIR)/idmap.v &: $(A1_VIEW_SOURCE)/6_final.odb flow/abstract.tcl
+	$(call a1_view,,abstract,final)
+
+$(A1_HANDOFF_DIR)/idmap_scan_chains.txt: $(A1_DIR)/idmap_scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(A1_HANDOFF_DIR)/idmap_test_registers.toml: $(A1_SRC)/patched scripts/test_registers.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/test_registers.tcl $(A1_SRC)/rtl $@
+
+A1_HANDOFF_TEXT := $(A1_HANDOFF_DIR)/idmap.lef $(A1_HANDOFF_MODELS) $(A1_HANDOFF_SDCS) \
+  $(A1_HANDOFF_DIR)/idmap_scan_chains.txt $(A1_HANDOFF_DIR)/idmap_test_registers.toml
+
+a1-handoff-views: $(A1_HANDOFF_TEXT) $(A1_HANDOFF_DIR)/idmap.v
+
+# Copy A1's small text views into its committed folder, after make a1-handoff-views
+a1-handoff-refresh: $(A1_HANDOFF_TEXT)
+	@mkdir -p $(A1_HANDOFF_COMMITTED)
+	cp $(A1_HANDOFF_TEXT) $(A1_HANDOFF_COMMITTED)/
+	@! grep -l -i -E 'gatesyn|laypnr|poppy|eqcheck' $(addprefix $(A1_HANDOFF_COMMITTED)/,$(notdir $(A1_HANDOFF_TEXT))) \
+	  || { echo "a1-handoff-refresh: a view names its tool"; exit 1; }
+
+.PHONY: a1-handoff-views a1-handoff-refresh
