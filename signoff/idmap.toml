@@ -9,6 +9,7 @@ patience = 4
 grade = "idmap"
 build = "build/idmap"
 handoff = "handoff/idmap"
+views = "build/idmap/handoff"
 clock_period_ps = "1250"
 netlist = "build/idmap/synth/idmap.v"
 layout = "build/idmap/flow/6_final.def"

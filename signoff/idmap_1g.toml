@@ -9,6 +9,7 @@ patience = 4
 grade = "idmap_1g"
 build = "build/idmap_1g"
 handoff = "handoff/idmap_1g"
+views = "build/idmap_1g/handoff"
 clock_period_ps = "1000"
 netlist = "build/idmap_1g/synth/idmap.v"
 layout = "build/idmap_1g/flow/6_final.def"

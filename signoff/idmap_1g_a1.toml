@@ -11,6 +11,7 @@ patience = 4
 grade = "idmap_1g"
 build = "build/idmap_1g"
 handoff = "handoff/idmap_1g_a1"
+views = "build/idmap_1g/a1/handoff"
 clock_period_ps = "1000"
 netlist = "build/idmap_1g/a1/synth/idmap.v"
 layout = "build/idmap_1g/a1/7_a1.def"

@@ -11,6 +11,7 @@ patience = 4
 grade = "idmap"
 build = "build/idmap"
 handoff = "handoff/idmap_a1"
+views = "build/idmap/a1/handoff"
 clock_period_ps = "1250"
 netlist = "build/idmap/a1/synth/idmap.v"
 layout = "build/idmap/a1/7_a1.def"

@@ -1,6 +1,7 @@
 # Settings that both speed grades, and the routed layout and an ECO round's layout of each, share.
 # The including file gives the grade's limits, design description and [vars]: build (the grade's
-# build folder), handoff (its committed hand-off views), grade and clock_period_ps.
+# build folder), handoff (its committed hand-off views), views (the built ones), grade and
+# clock_period_ps.
 
 # Modes, functional first
 [[mode]]
@@ -124,7 +125,7 @@ says = "reset_x: FAIL"
 [[fault]]
 name = "stuck_macro_bit"
 build = "tclsh tests/faults/stuck_macro_bit.tcl"
-command = "make check-bist GRADE=$grade"
+command = "make check-bist GRADE=$grade HANDOFF_COMMITTED=$handoff"
 says = "bist_tap: FAIL"
 
 [[fault]]
@@ -168,13 +169,13 @@ says = "monitors: FAIL"
 [[fault]]
 name = "wrong_status_code"
 build = "tclsh tests/faults/wrong_status_code.tcl $handoff"
-command = "make check-bist GRADE=$grade"
+command = "make check-bist GRADE=$grade HANDOFF_COMMITTED=$handoff"
 says = "bist_tap: FAIL"
 
 [[fault]]
 name = "swapped_fail_bits"
 build = "tclsh tests/faults/swapped_fail_bits.tcl $handoff"
-command = "make check-bist GRADE=$grade"
+command = "make check-bist GRADE=$grade HANDOFF_COMMITTED=$handoff"
 says = "bist_tap: FAIL"
 
 [[fault]]
@@ -209,20 +210,20 @@ needs = ["$build/handoff/idmap.lef", "$build/flow/6_final.def", "$build/flow/6_f
 # Hand-off views of the grade, each compared with the grade's committed ones
 [[rebuilt]]
 committed = "$handoff/idmap_*.sdc"
-built = "$build/handoff/idmap_*.sdc"
+built = "$views/idmap_*.sdc"
 
 [[rebuilt]]
 committed = "$handoff/idmap_*.lib"
-built = "$build/handoff/idmap_*.lib"
+built = "$views/idmap_*.lib"
 
 [[rebuilt]]
 committed = "$handoff/idmap.lef"
-built = "$build/handoff/idmap.lef"
+built = "$views/idmap.lef"
 
 [[rebuilt]]
 committed = "$handoff/idmap_scan_chains.txt"
-built = "$build/handoff/idmap_scan_chains.txt"
+built = "$views/idmap_scan_chains.txt"
 
 [[rebuilt]]
 committed = "$handoff/idmap_test_registers.toml"
-built = "$build/handoff/idmap_test_registers.toml"
+built = "$views/idmap_test_registers.toml"

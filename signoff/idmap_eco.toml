@@ -10,6 +10,7 @@ name = "idmap"
 grade = "idmap"
 build = "build/idmap"
 handoff = "handoff/idmap"
+views = "build/idmap/handoff"
 clock_period_ps = "1250"
 netlist = "build/idmap/synth/idmap.v"
 layout = "build/idmap/eco/7_eco.def"
