@@ -205,3 +205,14 @@ a1-handoff-refresh: $(A1_HANDOFF_TEXT)
 	  || { echo "a1-handoff-refresh: a view names its tool"; exit 1; }
 
 .PHONY: a1-handoff-views a1-handoff-refresh
+
+# A1's cells with the spares it uses in red, drawn by OpenROAD as the flow's pictures are. The
+# wires are left out, since one of their colours is close to the marks'.
+A1_PICTURE := runs/$(GRADE)_a1_spares.png
+a1-picture: $(A1_DEF)
+	PICTURE_DEF=$(A1_DEF) PICTURE=$(A1_DIR)/7_a1.png \
+	  PICTURE_MARK="$$(awk '$$1 == "A1" && $$2 == "spare" && $$4 ~ /^spare_/ {print $$4}' $(A1_DIR)/7_a1.log | tr '\n' ' ')" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 1 -exit flow/picture.tcl
+	/usr/bin/python3 flow/picture_palette.py $(A1_DIR)/7_a1.png $(A1_PICTURE) $(A1_DIR)/7_a1.png.marks
+
+.PHONY: a1-picture
