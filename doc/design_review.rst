@@ -325,6 +325,19 @@ plan.
      - Failing case
      - Fix
      - Test or run
+   * - ECO-01
+     - high
+     - The released chains hold ``fab_clk`` flip-flops only in chains 5 to 7 (575, 574 and 574
+       flops, the others 574 or 575). All 11 new ``fab_clk`` flip-flops there would give 579,
+       578 and 577 against 574, a spread of 5, and the spare mix had no lockup latch to put
+       them anywhere else.
+     - One lockup latch (``DLLx1``) in each spare module. The new flip-flops fill chains 5 to 7
+       as far as balance allows, and the rest join neighbouring chains between spare lockup
+       latches at each change of clock.
+     - ``make a1``: chains of 574 to 576 flops with 12 lockups in both grades, five new flops
+       in chains 5 to 7 and five in chains 2 to 4. The floorplan and scan check on A1, scan
+       shift through every chain of A1's final netlist (``make a1-check-scan``), and A1's
+       chain description in ``handoff/GRADE_a1``
    * - ECO-02
      - high
      - Read A times out with ``clk`` stopped, and its request stays high. Read B waits behind
@@ -338,6 +351,19 @@ plan.
        wait, so that A's handshake ends in each of B's last 16 cycles, and read C checked
        against the reference model. The planted fault ``a1_start_in_timeout`` (``read_start``
        not blocked) fails it
+   * - ECO-03
+     - medium
+     - Spare ``SDFHx1`` flip-flops created after the first global placement meet scan
+       stitching, which stops on a scan flip-flop with neither clock. Created later, the CI
+       floorplan and scan check fails all of them as off the chains and not driven from
+       ``scan_en``, and the integration guide still says that every flip-flop outside the TAP
+       is on a chain.
+     - Spares are created after stitching, before detailed placement. The scan scripts and
+       checks leave out a spare flip-flop whose clock pin is tied, and only such a one, so a
+       used spare must be on a chain. The integration guide states the unused spares.
+     - ``make place check`` of both grades on A0 (82 spare flops with a tied clock left out).
+       The check on A1's placed view passes, and the planted fault ``a1_spare_off_chain``, a
+       used spare left off its chain, fails it
    * - ECO-04
      - medium
      - The plan's bound of about 1.6 MHz fails for the first read after a fabric reset that
@@ -349,3 +375,17 @@ plan.
      - ``registers`` in A1's testbench: fabric resets in a read with ``clk`` at 500 ns, after
        which every next read is served; with ``clk`` stopped, ERROR after 1,024 ``fab_clk``
        cycles
+   * - ECO-05
+     - medium
+     - An incremental route on a routed database also moves neighbouring wires and clock
+       trunks, and the patch sits by the south-edge AHB pins beside the ``clk`` pin, while the
+       1 GHz grade has +15.1 ps setup and +12.7 ps hold. A ``[frozen]`` table that holds only
+       M8 and M9 would not show it.
+     - Only the changed nets are routed, in a session where every other net is held as special
+       wiring, and their wiring is spliced into A0's DEF. A1's goals cap ``nets_rerouted`` at
+       the touched-net count that the ECO script reports.
+     - ``make a1-compare``: every untouched net's wires equal A0's in both grades, and the
+       clock latencies of A0 and A1 are compared. ``signoff run --only slack,electrical`` and
+       the other layout checks pass on A1 of both grades (+33.0 and +13.3 ps setup, +13.4 and
+       +12.9 ps hold), and the frozen figures are 0 cells added, removed or moved with 179 and
+       181 nets rerouted
