@@ -310,6 +310,13 @@ If your fabric times out a stalled transfer, read only ID and SLOT_LIMIT while t
 gated off. A fabric reset abandons a read in its wait states, and the next core-register read
 waits until the abandoned handshake has ended.
 
+In revision A1 a core-register read that has waited 1,024 ``fab_clk`` cycles (5.12 us at
+200 MHz) ends with the ERROR response instead, so a stopped core clock no longer stalls the bus.
+With ``clk`` at 2 MHz or faster no read is cut short. Treat an ERROR from STATUS or a counter
+outside a core reset as "core clock not running", and read again once it runs; the next read is
+served with its own register. Slot-limit writes and the BIST hold are the same in both
+revisions.
+
 Test
 ====
 

@@ -47,6 +47,31 @@ routed database, follows.
 | 800 MHz | +27.8 ps (capture, `rst_n` into the fabric's reset synchronizer, SS); +72.4 ps in func | +13.4 ps (FF) | +84.0 ps, +12.2 ps |
 | 1 GHz | +14.6 ps (func, capture and mbist, `axi_bvalid` into the B ID register, SS) | +13.0 ps (FF) | +15.1 ps, +12.7 ps |
 
+## Release 1.2, revision A1: core-register read time-out as a metal-only change
+
+Revision A1 ends a core-register read that has waited 1,024 `fab_clk` cycles with the ERROR
+response, so that a stopped core clock no longer hangs the fabric bus; below 2 MHz, or with
+`clk` stopped, a read may end so ([doc/interface.rst](doc/interface.rst), Read time-out in
+revision A1). A0's RTL, flow and settings stay as they are. The RTL, reference model and
+testbench changes are patches in [eco/](eco), which make applies to a copy, and `make a1
+GRADE=...` builds A1 from A0's routed database in `build/GRADE/a1`
+([runs/revision_a1.rst](runs/revision_a1.rst)). A1 has its own sign-off configuration in each
+grade (`signoff/idmap_a1.toml`, `signoff/idmap_1g_a1.toml`) with the grade's limits, a
+`[frozen]` table that holds A0's cells, fill, ports, pins, outline and M8 and M9 supply mesh,
+and goals of no cell added, removed or moved and no more nets rerouted than the stage touched.
+
+| Grade | Spares used | Nets touched | Chains | Worst setup, hold |
+|---|---|---|---|---|
+| 800 MHz | 89 of 861 (10 flip-flops, 6 lockup latches, 73 gates and buffers) | 179 | 574 to 576 flops, 12 lockups | +33.0 ps, +13.4 ps |
+| 1 GHz | 97 of 861 (10 flip-flops, 6 lockup latches, 81 gates and buffers) | 181 | 574 to 576 flops, 12 lockups | +13.3 ps, +12.9 ps |
+
+The layout checks of A1's configurations (frozen, placement, routing, DRC, LVS, parasitics,
+slack, electrical, equivalence, structure) and its gate-level runs pass in both grades, with
+every untouched net's wires equal to A0's. A1's bench, coverage and mutants on the patched copy
+give 17 of 17, 99.8% of lines and branches, and 23 of 30 with 20 of 20 in control logic at both
+periods, the same as A0 ([doc/verification.rst](doc/verification.rst)). A1's whole sign-off and
+its release bars are not yet complete in either grade, and release 1.2 is not yet made.
+
 ## Release 1.1.1
 
 Version 1.1.1 is commit 3e2864d, tagged `v1.1.1`. Its RTL, constraints and layouts are those of
@@ -200,8 +225,15 @@ estimates. What is open stands in [tb/pending](tb/pending). Known weaknesses:
 - Synthesis puts a tie cell on each constant macro pin, which could be shared.
 - The protocol models run at reduced sizes (three and two requests in flight) and leave out error
   responses, resets and four-beat lines.
-- The BIST hold before a run has no time-out, and a core-register read waits while the core clock
-  is stopped; both rely on the core clock running.
+- The BIST hold before a run has no time-out. In revision A0 a core-register read waits while the
+  core clock is stopped, and relies on it running; revision A1 ends such a read with ERROR after
+  1,024 fabric cycles.
+- Revision A1's testbench shows the time-out logic only through its own cases and two planted
+  faults, since no mutant of the sign-off command's draw lands in it. Its ECO-02 sweep catches a
+  start left unblocked only because it slows `clk` to 80 ns at the end of the second read's wait
+  ([doc/verification.rst](doc/verification.rst)).
+- `scripts/scan_lengths.tcl` finds lockups by their name, so revision A1's stage writes its own
+  chain lengths for the shift run.
 
 ## Using it
 
@@ -209,8 +241,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, coverage and mutants on the RTL, the testbench again at the 1 GHz grade's
-period, and for each grade the flow through
+It runs the testbench, coverage and mutants on the RTL, revision A1's testbench on the patched
+copy at 1.25 ns, the testbench again at the 1 GHz grade's period, and for each grade the flow through
 placement with scan stitched, the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed design and the floorplan and scan check.
 
@@ -228,6 +260,13 @@ small text views are committed in handoff/GRADE and checked by `make check-hando
 sign-off command ([doc/integration.rst](doc/integration.rst), Hand-off views). `make eco` runs the ECO
 stage on the routed database, `make eco-signoff` judges its result against the routed layout it
 started from ([runs/eco.rst](runs/eco.rst)), and `make model` runs the protocol models.
+
+Revision A1 has targets of its own. `make a1-src` applies the patches in eco/ to a copy in
+build/a1_src, and `make a1-bench` runs A1's testbench, coverage and mutants on it. `make a1`
+builds A1's layout from the grade's routed A0 layout in build/GRADE/a1 (`make route` first),
+`make a1-check-floorplan`, `a1-check-scan` and `a1-check-bist` run the own checks on it,
+`make a1-handoff-views a1-handoff-refresh` write its hand-off views into handoff/GRADE_a1, and
+`signoff run signoff/GRADE_a1.toml` judges it.
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that
 [tools/README.rst](tools/README.rst) names for synthesis, placement and routing, four-state
@@ -255,7 +294,8 @@ need Debian's `rumur`.
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, stream-out and ECO scripts |
 | tools/ | everything that names the four tools |
 | scripts/ | the project's own checks and their testbenches |
-| signoff/ | the sign-off configurations of each grade (routed layout, ECO round, and the settings they share) and the locked limits |
+| signoff/ | the sign-off configurations of each grade (routed layout, ECO round, revision A1, and the settings they share) and the locked limits |
+| eco/ | revision A1's RTL, reference-model and testbench patches, and the rules that apply them to a copy |
 | tests/ | planted faults that show each own check failing |
-| handoff/ | the committed text views of each grade's hand-off (handoff/idmap, handoff/idmap_1g), each naming its generator |
-| runs/ | the runs table, run records and the layout picture |
+| handoff/ | the committed text views of each grade's hand-off (handoff/idmap, handoff/idmap_1g) and of revision A1 (handoff/idmap_a1, handoff/idmap_1g_a1), each naming its generator |
+| runs/ | the runs table, run records and the layout pictures |
