@@ -107,9 +107,41 @@ It also can't read routed wires, so it is given A1 without fill and wires
 A1's hand-off views stand in ``handoff/idmap_a1`` and ``handoff/idmap_1g_a1``, and the pictures
 ``idmap_a1_spares.png`` and ``idmap_1g_a1_spares.png`` show the spares that A1 uses in red.
 
+Whole sign-off of the 800 MHz grade
+-----------------------------------
+
+The whole sign-off command ran once on A1 of the 800 MHz grade, in the working tree at commit
+2e4a78b rather than on a fresh clone, at eight jobs with ``--record`` (00:00 to 00:57 UTC). It
+ended with SIGNOFF FAIL, 29 passed, failed: faults, open: mutants.
+
+.. code-block:: text
+
+   PASS  rebuilt      12 of 12 items passed, 12 s
+   PASS  frozen       7 of 7 items passed, 220 s
+   PASS  equiv        6 of 6 items passed, 678 s
+   PASS  slack        84 of 84 items passed, 1077 s
+   PASS  bench        17 of 17 items passed, 1375 s
+   PASS  gatesim      24 of 24 items passed, 1587 s
+   OPEN  mutants      1 of 2 items passed, 1886 s
+   PASS  goals        9 of 9 items passed, 0 s
+   FAIL  faults       16 of 18 items passed, 635 s
+           fail short_chain: the command exited with 0 and did not print 'scan_shift: FAIL'
+           fail crossed_chain_links: the command exited with 0 and did not print 'chain_description: FAIL'
+           note: the project is over 3 GB, so its copies lack 193 built files of over 1 MB; a fault's needs = [paths] adds some
+   SIGNOFF FAIL idmap_a1 (not signed off): 29 passed; failed: faults; open: mutants; not applicable: antenna, levels, record
+
+Every other check passed: worst setup +33.0 ps and hold +13.4 ps, power 23.7 mW on the sustained
+run, the frozen table with 0 cells added, removed or moved and 179 nets rerouted, and A1's three
+planted faults. The two faults that failed are A0's, planted in A0's chain file. The working
+tree's build folder holds both grades and their A1 builds and is far over 3 GB, so the sign-off
+command's copies of the project lacked the large built files, and make rebuilt the layout from
+synthesis over each planted fault before the check ran. The same faults passed on A0's fresh
+clones, where nothing was left out. This is a fault of the run's setting, not of the checks, but
+it stays a failure until A1's whole sign-off passes on fresh clones.
+
 What was not run
 ----------------
 
-``scripts/scan_lengths.tcl`` finds lockups by the name ``scan_lockup_*``, so A1's stage writes
-its own chain lengths for the shift run. The whole sign-off of A1 and the release bars are
-recorded below as far as they ran.
+The whole sign-off of A1 in the 1 GHz grade, both grades' runs on fresh clones, and the release
+bars have not run, so release 1.2 is not made. ``scripts/scan_lengths.tcl`` finds lockups by the
+name ``scan_lockup_*``, so A1's stage writes its own chain lengths for the shift run.

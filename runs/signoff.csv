@@ -37,3 +37,22 @@ idmap_1g,setup_slack_ns,0.014567
 idmap_1g,synth_cells,39708
 idmap_1g,timed_endpoints,88470
 idmap_1g,wire_length_um,306836
+idmap_a1,bench_read_beats_per_cycle,1
+idmap_a1,bench_request_latency_cycles,4
+idmap_a1,bench_return_latency_cycles,5
+idmap_a1,bench_steady_end_ns,6698.4
+idmap_a1,bench_steady_start_ns,2154.7
+idmap_a1,bench_write_beats_per_cycle,1
+idmap_a1,cell_area_um2,6846.48
+idmap_a1,core_area_um2,17244.9
+idmap_a1,die_area_um2,18408.5
+idmap_a1,excepted_endpoints,1153
+idmap_a1,exceptions,30
+idmap_a1,hold_slack_ns,0.01339
+idmap_a1,max_delays_ns,11.25
+idmap_a1,period_ns,1.25
+idmap_a1,power_mw,23.7197
+idmap_a1,setup_slack_ns,0.032965
+idmap_a1,synth_cells,41314
+idmap_a1,timed_endpoints,88584
+idmap_a1,wire_length_um,308001

@@ -69,8 +69,12 @@ The layout checks of A1's configurations (frozen, placement, routing, DRC, LVS, 
 slack, electrical, equivalence, structure) and its gate-level runs pass in both grades, with
 every untouched net's wires equal to A0's. A1's bench, coverage and mutants on the patched copy
 give 17 of 17, 99.8% of lines and branches, and 23 of 30 with 20 of 20 in control logic at both
-periods, the same as A0 ([doc/verification.rst](doc/verification.rst)). A1's whole sign-off and
-its release bars are not yet complete in either grade, and release 1.2 is not yet made.
+periods, the same as A0 ([doc/verification.rst](doc/verification.rst)). One whole sign-off of
+A1 at 800 MHz, in the working tree rather than a fresh clone, ended with SIGNOFF FAIL: every
+check passed but the mutant score (open) and two of A0's planted faults, which make built over in
+copies that lacked the large built files of a build folder over 3 GB. A1's whole sign-off on fresh
+clones, the 1 GHz grade's, and the release bars have not run, so release 1.2 is not yet made and
+neither revision is **signed off**.
 
 ## Release 1.1.1
 
