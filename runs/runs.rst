@@ -42,7 +42,7 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`spares_a0`, A0         800 MHz, whole    +27.8     0    +13.4  --        0        6,846
 :doc:`spares_a0`, A0         1 GHz, whole      +14.6     0    +13.0  --        0        6,911
 :doc:`revision_a1`           800 MHz, A1 ECO   +33.0     0    +13.4  --        0        6,846
-:doc:`revision_a1`           1 GHz, A1 ECO     +13.3     0    +12.9  --        0        --
+:doc:`revision_a1`           1 GHz, A1 ECO     +13.3     0    +12.9  --        0        6,911
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
@@ -79,7 +79,8 @@ pictures (``idmap_placed.png``, ``idmap_routed.png``, ``idmap_1g_placed.png`` an
 The :doc:`revision_a1` rows are revision A1, the metal-only change on those layouts, judged by
 the sign-off command's layout checks of A1's configurations; the 800 MHz row's area and slacks are
 also those of its whole sign-off in the working tree, which failed on two of A0's planted faults
-for want of the large built files in its copies. The pictures ``idmap_a1_spares.png`` and
+for want of the large built files in its copies, and the 1 GHz row's those of its whole sign-off,
+which ended open on the mutant score alone. The pictures ``idmap_a1_spares.png`` and
 ``idmap_1g_a1_spares.png`` show the spares that A1 uses in red.
 
 The rounds of the testbench against the sign-off command's mutants are recorded in

@@ -56,3 +56,22 @@ idmap_a1,setup_slack_ns,0.032965
 idmap_a1,synth_cells,41314
 idmap_a1,timed_endpoints,88584
 idmap_a1,wire_length_um,308001
+idmap_1g_a1,bench_read_beats_per_cycle,1
+idmap_1g_a1,bench_request_latency_cycles,4
+idmap_1g_a1,bench_return_latency_cycles,5
+idmap_1g_a1,bench_steady_end_ns,5372.8
+idmap_1g_a1,bench_steady_start_ns,1733.8
+idmap_1g_a1,bench_write_beats_per_cycle,1
+idmap_1g_a1,cell_area_um2,6911.46
+idmap_1g_a1,core_area_um2,17244.9
+idmap_1g_a1,die_area_um2,18408.5
+idmap_1g_a1,excepted_endpoints,1153
+idmap_1g_a1,exceptions,30
+idmap_1g_a1,hold_slack_ns,0.012874
+idmap_1g_a1,max_delays_ns,11
+idmap_1g_a1,period_ns,1
+idmap_1g_a1,power_mw,30.1618
+idmap_1g_a1,setup_slack_ns,0.013336
+idmap_1g_a1,synth_cells,40214
+idmap_1g_a1,timed_endpoints,88584
+idmap_1g_a1,wire_length_um,309954

@@ -72,9 +72,10 @@ give 17 of 17, 99.8% of lines and branches, and 23 of 30 with 20 of 20 in contro
 periods, the same as A0 ([doc/verification.rst](doc/verification.rst)). One whole sign-off of
 A1 at 800 MHz, in the working tree rather than a fresh clone, ended with SIGNOFF FAIL: every
 check passed but the mutant score (open) and two of A0's planted faults, which make built over in
-copies that lacked the large built files of a build folder over 3 GB. A1's whole sign-off on fresh
-clones, the 1 GHz grade's, and the release bars have not run, so release 1.2 is not yet made and
-neither revision is **signed off**.
+copies that lacked the large built files of a build folder over 3 GB. At 1 GHz, on a clone with
+the grade's build copied in, A1's whole sign-off ended with SIGNOFF OPEN on the mutant score
+alone, 30 checks passed. A1 has not yet run on clones built from scratch or under the release
+bars, so release 1.2 is not yet made and neither revision is **signed off**.
 
 ## Release 1.1.1
 
