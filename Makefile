@@ -94,7 +94,7 @@ $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIB
 	@mkdir -p $(@D)
 	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@ $(CLOCK_PERIOD_PS)
 
-.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares model ci signoff signoff-run eco-signoff clean
+.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares model ci signoff signoff-run a1-signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -164,9 +164,13 @@ grade-1g-%:
 # The whole sign-off on the final layout, and the project's own checks
 # The layout to GDS comes first, since the abstract check reads it. The hand-off views are built
 # and checked ahead of the sign-off command, which compares them with the committed ones. The
-# IR figures for the hand-off read its report, so they come last.
+# IR figures for the hand-off read its report, so they come after it. Revision A1's layout is made
+# from A0's routed layout, with its own checks and hand-off views, before the two whole sign-offs,
+# A0's and then A1's.
 SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors \
-  handoff-views handoff-test check-handoff signoff-run handoff-ir
+  handoff-views handoff-test check-handoff \
+  a1 a1-check-floorplan a1-check-scan a1-check-bist a1-handoff-views \
+  signoff-run handoff-ir a1-signoff-run
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
@@ -179,6 +183,10 @@ eco-signoff: eco views $(SYNTH_NETLIST)
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run: views $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
+
+# Revision A1's whole sign-off, on its layout from make a1 and its hand-off views
+a1-signoff-run: a1 a1-handoff-views
+	signoff run $(A1_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/a1-whole $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(STAMPS) $(BUILD)/signoff $(BUILD)/equivalence $(BUILD)/sim
