@@ -128,11 +128,17 @@ build = "tclsh tests/faults/stuck_macro_bit.tcl"
 command = "make check-bist GRADE=$grade HANDOFF_COMMITTED=$handoff"
 says = "bist_tap: FAIL"
 
+# The two chain faults plant into the chain list of the routed layout, which make would otherwise
+# build again in a copy of a project past 3 GB, where the sign-off command copies only the large
+# files that a run reads or a fault needs. needs copies them and what the check reads, and -o holds
+# the planted files as they are. A file held by -o makes nothing after it again, so the built chain
+# description is removed first, and make writes it anew from the planted list.
 [[fault]]
 name = "short_chain"
 build = "tclsh tests/faults/short_chain.tcl $build"
-command = "make check-scan GRADE=$grade"
+command = "make -o $build/flow/scan_chains.txt -o $build/flow/6_final.v check-scan GRADE=$grade"
 says = "scan_shift: FAIL"
+needs = ["$build/flow/scan_chains.txt", "$build/flow/6_final.v"]
 
 [[fault]]
 name = "turned_macro"
@@ -181,7 +187,7 @@ says = "bist_tap: FAIL"
 [[fault]]
 name = "crossed_chain_links"
 build = "tclsh tests/faults/crossed_chain_links.tcl $build"
-command = "make handoff-chains GRADE=$grade"
+command = "rm -f $build/handoff/idmap_scan_chains.txt && make -o $build/flow/scan_chains.txt -o $build/flow/6_final.def handoff-chains GRADE=$grade"
 says = "chain_description: FAIL"
 needs = ["$build/flow/scan_chains.txt", "$build/flow/6_final.v", "$build/flow/6_final.def"]
 
