@@ -52,13 +52,14 @@ $(A1_PATCH_DIR)/mapped.v: $(A1_PATCH_DIR)/patch.sv $(A1_PATCH_DIR)/dont_use.txt
 $(A1_PATCH_DIR)/edits.txt: $(A1_PATCH_DIR)/mapped.v scripts/a1_patch.py
 	/usr/bin/python3 scripts/a1_patch.py edits $< $@
 
-# Run one A1 session of laypnr and show its progress, or the end of a failed log
+# Run one A1 session of laypnr and show its progress, or the end of a failed log. The log is named
+# after the script, or after the third argument where one script serves two sessions.
 define a1_session
-	@echo "laypnr: $(1)"
+	@echo "laypnr: $(1) $(3)"
 	@FLOW_DIR=$(A1_DIR) A1_START=$(A1_START) A1_PATCH_DIR=$(A1_PATCH_DIR) $(2) \
-	  laypnr -threads $(A1_THREADS) -exit flow/$(1).tcl > $(A1_DIR)/$(1).log 2>&1 \
-	  || { tail -40 $(A1_DIR)/$(1).log; echo "laypnr: $(1) failed, see $(A1_DIR)/$(1).log"; exit 1; }
-	@grep -E '^(A0|A1|Saved)' $(A1_DIR)/$(1).log | grep -v -E '^A1 (spare|swept|register|touched|scan: u_) ' || true
+	  laypnr -threads $(A1_THREADS) -exit flow/$(1).tcl > $(A1_DIR)/$(or $(3),$(1)).log 2>&1 \
+	  || { tail -40 $(A1_DIR)/$(or $(3),$(1)).log; echo "laypnr: $(1) failed, see $(A1_DIR)/$(or $(3),$(1)).log"; exit 1; }
+	@grep -E '^(A0|A1|Saved)' $(A1_DIR)/$(or $(3),$(1)).log | grep -v -E '^A1 (spare|swept|register|touched|scan: u_) ' || true
 endef
 
 # Netlist change on the spares, with the scan chains rewired
@@ -87,8 +88,7 @@ $(A1_DB) $(A1_NETLIST) $(A1_DIR)/7_a1.spef &: $(A1_DEF) $(call stamp,a1-final,fl
 	$(call a1_session,a1_final,A1_LAYOUT=a1)
 
 $(A1_DIR)/a0_latencies.txt: $(A1_START)/a0.sha $(call stamp,a1-a0-timing,flow/setup.tcl flow/a1_final.tcl)
-	$(call a1_session,a1_final,A1_LAYOUT=a0)
-	@mv $(A1_DIR)/a1_final.log $(A1_DIR)/a0_final.log
+	$(call a1_session,a1_final,A1_LAYOUT=a0,a0_final)
 
 # Stream out from the A1 folder, which stands beside the flow's, so that the same paths hold
 $(A1_GDS): $(A1_DEF) flow/gds.py
