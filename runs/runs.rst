@@ -43,6 +43,10 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`spares_a0`, A0         1 GHz, whole      +14.6     0    +13.0  --        0        6,911
 :doc:`revision_a1`           800 MHz, A1 ECO   +33.0     0    +13.4  --        0        6,846
 :doc:`revision_a1`           1 GHz, A1 ECO     +13.3     0    +12.9  --        0        6,911
+:doc:`release_1.2`           800 MHz, A0 rel.  +27.8     0    +13.4  --        0        6,846
+:doc:`release_1.2`           800 MHz, A1 rel.  +33.0     0    +13.4  --        0        6,846
+:doc:`release_1.2`           1 GHz, A0 rel.    +14.6     0    +13.0  --        0        6,911
+:doc:`release_1.2`           1 GHz, A1 rel.    +13.3     0    +12.9  --        0        6,911
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
@@ -82,6 +86,10 @@ also those of its whole sign-off in the working tree, which failed on two of A0'
 for want of the large built files in its copies, and the 1 GHz row's those of its whole sign-off,
 which ended open on the mutant score alone. The pictures ``idmap_a1_spares.png`` and
 ``idmap_1g_a1_spares.png`` show the spares that A1 uses in red.
+
+The :doc:`release_1.2` rows are the release builds of commit ebaca61, one a grade, each on a
+fresh clone by ``make signoff`` with ``--release``, which built and judged A0 and then A1; A0's
+layouts, GDS included, equal those of the A0 rows above, and A1's those of the A1 rows.
 
 The rounds of the testbench against the sign-off command's mutants are recorded in
 :doc:`mutants`. The hand-off timing models of both grades were written again on the release 1.1
