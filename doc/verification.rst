@@ -659,9 +659,11 @@ Weaknesses
 * The ECO-04 sweep starts each cut read just after a ``clk`` edge and does not sweep the phase
   of the request against ``clk``. Its longest wait, 898 cycles at 500 ns, lies within 11 cycles
   of the derived bound of 909.
-* A1's testbench has run only in the sign-off command's simulator, on the RTL. Gate-level runs
-  of A1's netlists, a run in the four-state simulator and the faults check itself are left to
-  A1's whole sign-off, which needs A1's layout.
+* A1's testbench runs in the sign-off command's simulator: on the RTL, and in A1's whole
+  sign-off on A1's synthesized and final netlists, where its gate-level runs pass 24 of 24 and
+  its faults check 18 of 18 in both grades (the record of release 1.2). It has not run in the
+  four-state simulator; on A1's final netlists that simulator runs only the scan shift and the
+  memory BIST through the TAP.
 
 What is not yet run
 ===================

@@ -162,10 +162,33 @@ above.
    PASS  faults       18 of 18 items passed, 403 s
    SIGNOFF OPEN idmap_1g_a1 (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, record
 
+Chain faults in a project over 3 GB
+-----------------------------------
+
+Past 3 GB the sign-off command copies a built file of over 1 MB into a fault's copy only if the
+run reads it or the fault names it under ``needs``. A1's configurations read A1's netlist and
+layout, not A0's synthesized netlist or A0's stage databases, so in the working tree's copies
+make found A0's layout out of date and built it again from synthesis, over the chain list that
+``short_chain`` and ``crossed_chain_links`` had planted. Both faults now name the files their
+checks read under ``needs``, and hold the planted list with make's ``-o``, so nothing is built
+over it; the chain description's built file is removed first, since a file held by ``-o`` makes
+nothing after it again. With that change (commit 994c54c), the faults check alone
+(``signoff run signoff/idmap_a1.toml --only faults``) ran in the working tree, still far over
+3 GB, and passed:
+
+.. code-block:: text
+
+   PASS  faults       18 of 18 items passed, 390 s
+           note: the project is over 3 GB, so its copies lack 193 built files of over 1 MB; a fault's needs = [paths] adds some
+
+A first build of A1 from scratch, in a fresh clone, also showed that A0's timing session,
+which runs after A1's final session there, wrote its log over A1's and failed the stage's
+summary, though A1's database, netlist and parasitics were whole. A0's session now writes a log
+of its own (commit ebaca61).
+
 What was not run
 ----------------
 
-The 800 MHz grade's A1 has not yet been judged with complete copies, neither grade's A1 has run
-on a clone built from scratch or under the release bars, and ``make signoff`` does not yet build
-A1, so release 1.2 is not made. ``scripts/scan_lengths.tcl`` finds lockups by the
+The whole sign-offs of A1 in both grades on clones built from scratch, under the release bars,
+are in :doc:`release_1.2`. ``scripts/scan_lengths.tcl`` finds lockups by the
 name ``scan_lockup_*``, so A1's stage writes its own chain lengths for the shift run.
