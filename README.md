@@ -16,6 +16,37 @@ The picture is the 800 MHz grade's placed layout. Its routed layout
 ([runs/idmap_1g_placed.png](runs/idmap_1g_placed.png),
 [runs/idmap_1g_routed.png](runs/idmap_1g_routed.png)) are committed beside it.
 
+## Release 1.2
+
+Version 1.2 is commit ebaca61, tagged `v1.2`: revision A0 (spare cells) and revision A1 (the
+core-register read time-out, as a metal-only change on A0) of both grades. For each grade one
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit built A0 to GDS and A1
+from A0's routed layout, ran the own checks of both, and then the whole sign-off of A0 and of A1
+under the release bars, one grade after the other, in 89 and 74 minutes
+([runs/release_1.2.rst](runs/release_1.2.rst)). CI passed 11 of 11 on a clean clone of the
+commit before, which differs only in a log name of A1's stage. Every check of all four runs passed but the
+mutant score, which the release bars do not excuse and which stands on the pending list; every
+own check passed. A0's GDS, DEF, netlist and parasitics came out byte for byte equal to those
+of A0's landing (commit 104d907). Neither revision of either grade is **signed off**.
+
+| Grade, revision | Verdict under the release bars | Checks passed | Worst setup | Worst hold |
+|---|---|---|---|---|
+| 800 MHz, A0 | SIGNOFF FAIL, on the mutants alone | 30, faults 15 of 15, record 21 of 21 | +27.8 ps | +13.4 ps |
+| 800 MHz, A1 | SIGNOFF FAIL, on the mutants alone | 31, faults 18 of 18, record 21 of 21 | +33.0 ps | +13.4 ps |
+| 1 GHz, A0 | SIGNOFF FAIL, on the mutants alone | 30, faults 15 of 15, record 21 of 21 | +14.6 ps | +13.0 ps |
+| 1 GHz, A1 | SIGNOFF FAIL, on the mutants alone | 31, faults 18 of 18, record 21 of 21 | +13.3 ps | +12.9 ps |
+
+What 1.2 adds to 1.1.1:
+
+- 41 spare modules of 23 cells in each grade, 943 cells and 103.4 um2 (0.60% of the core), with
+  every logic cell within 16.5 um of a free spare of each type.
+- Revision A1: 89 (800 MHz) and 97 (1 GHz) spares used, 179 and 181 nets touched and rerouted,
+  only M2 to M7 and V1 to V6 changed, no cell added, removed or moved, and 16 chains of 574 to
+  576 flops with 12 lockups.
+- A1's RTL, reference-model and testbench patches in eco/, its own sign-off configuration per
+  grade with a `[frozen]` table, and its hand-off views in handoff/GRADE_a1.
+- `make signoff` builds and judges A1 after A0.
+
 ## Release 1.2, revision A0: spare cells
 
 Release 1.2 gives each grade two layouts. Revision A0 is the design of release 1.1.1 with spare
@@ -69,13 +100,8 @@ The layout checks of A1's configurations (frozen, placement, routing, DRC, LVS, 
 slack, electrical, equivalence, structure) and its gate-level runs pass in both grades, with
 every untouched net's wires equal to A0's. A1's bench, coverage and mutants on the patched copy
 give 17 of 17, 99.8% of lines and branches, and 23 of 30 with 20 of 20 in control logic at both
-periods, the same as A0 ([doc/verification.rst](doc/verification.rst)). One whole sign-off of
-A1 at 800 MHz, in the working tree rather than a fresh clone, ended with SIGNOFF FAIL: every
-check passed but the mutant score (open) and two of A0's planted faults, which make built over in
-copies that lacked the large built files of a build folder over 3 GB. At 1 GHz, on a clone with
-the grade's build copied in, A1's whole sign-off ended with SIGNOFF OPEN on the mutant score
-alone, 30 checks passed. A1 has not yet run on clones built from scratch or under the release
-bars, so release 1.2 is not yet made and neither revision is **signed off**.
+periods, the same as A0 ([doc/verification.rst](doc/verification.rst)). A1's whole sign-off in
+each grade, on the release build, is in the release note above.
 
 ## Release 1.1.1
 
@@ -137,7 +163,9 @@ SIGNOFF OPEN, 30 checks passed, the mutant score open
 The figures come from revision A0's whole sign-off with `--record` on a fresh clone of commit
 104d907, and its own checks in the same clone ([runs/spares_a0.rst](runs/spares_a0.rst), which
 also has the path classes). Rows that A0 did not change, such as the bench's figures, equal those
-of 1.1.1 ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)).
+of 1.1.1 ([runs/release_1.1.1.rst](runs/release_1.1.1.rst)). Release 1.2's build of A0 gave the
+same layout and figures ([runs/release_1.2.rst](runs/release_1.2.rst)); revision A1's figures
+are in its section above.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -166,7 +194,9 @@ The figures come from revision A0's whole sign-off with `--record` on a fresh cl
 104d907, and its own checks in the same clone ([runs/spares_a0.rst](runs/spares_a0.rst)). The
 placed timing and bench rows, which A0 did not change, come from 1.1.1's release build
 ([runs/release_1.1.1.rst](runs/release_1.1.1.rst), [runs/grade_1g_timing.rst](runs/grade_1g_timing.rst)).
-Every target other than the core clock is the 800 MHz grade's.
+Release 1.2's build of A0 gave the same layout and figures
+([runs/release_1.2.rst](runs/release_1.2.rst)). Every target other than the core clock is the
+800 MHz grade's.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -239,6 +269,14 @@ estimates. What is open stands in [tb/pending](tb/pending). Known weaknesses:
   ([doc/verification.rst](doc/verification.rst)).
 - `scripts/scan_lengths.tcl` finds lockups by their name, so revision A1's stage writes its own
   chain lengths for the shift run.
+- In revision A1 of the 800 MHz grade the rerouted `fab_clk` leaf net moved the fabric reset
+  synchronizer's first stage 14.9 ps later, and the flow's own constraints read -2.2 ps hold on
+  its path from `scan_mode`, which the sign-off modes hold by case analysis; sign-off hold passes
+  in every mode (+13.4 ps).
+- Release 1.2 was judged only under the release bars (`SIGNOFF_ARGS=--release`), so its record
+  shows the mutant item as failed, not as open; and for eleven minutes the 800 MHz grade's A1
+  sign-off shared the machine with a stopped first attempt of the 1 GHz grade's A0 sign-off
+  ([runs/release_1.2.rst](runs/release_1.2.rst)).
 
 ## Using it
 
@@ -253,11 +291,11 @@ early sign-off of the placed design and the floorplan and scan check.
 
 `GRADE` selects the speed grade of every other target: `idmap`, the default, at 800 MHz, or
 `idmap_1g` at 1 GHz. Each grade builds into `build/GRADE`. `make signoff` rebuilds the 800 MHz
-grade from a clean checkout to GDS and runs the own checks and its whole sign-off;
-`make signoff GRADE=idmap_1g` does the same for the 1 GHz grade, and
-`signoff run signoff/idmap_1g.toml --release` judges it against the release bars
-(`SIGNOFF_ARGS=--record` rewrites that grade's rows of runs/signoff.csv). Run one grade's
-sign-off at a time. `make path-classes` and `make port-margins` report a grade's worst setup path
+grade from a clean checkout to GDS, revision A0, and revision A1 from A0's routed layout, runs
+the own checks of both, and then the whole sign-off of A0 and of A1;
+`make signoff GRADE=idmap_1g` does the same for the 1 GHz grade. `SIGNOFF_ARGS` passes options
+to both sign-off runs: `--release` judges them against the release bars, and `--record`
+rewrites the grade's rows of runs/signoff.csv. Run one grade's sign-off at a time. `make path-classes` and `make port-margins` report a grade's worst setup path
 of each class and its hold margins at the ports. `make handoff` builds the hand-off views in build/GRADE/handoff: GDS, netlist,
 parasitics, abstract, timing models (function at SS, TT and FF, scan shift at SS and FF), one
 self-contained SDC a mode, the chain and test-register descriptions and the IR figures. The
@@ -271,7 +309,7 @@ build/a1_src, and `make a1-bench` runs A1's testbench, coverage and mutants on i
 builds A1's layout from the grade's routed A0 layout in build/GRADE/a1 (`make route` first),
 `make a1-check-floorplan`, `a1-check-scan` and `a1-check-bist` run the own checks on it,
 `make a1-handoff-views a1-handoff-refresh` write its hand-off views into handoff/GRADE_a1, and
-`signoff run signoff/GRADE_a1.toml` judges it.
+`make a1-signoff-run` (`signoff run signoff/GRADE_a1.toml`) judges it.
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that
 [tools/README.rst](tools/README.rst) names for synthesis, placement and routing, four-state
