@@ -388,4 +388,5 @@ plan.
        clock latencies of A0 and A1 are compared. ``signoff run --only slack,electrical`` and
        the other layout checks pass on A1 of both grades (+33.0 and +13.3 ps setup, +13.4 and
        +12.9 ps hold), and the frozen figures are 0 cells added, removed or moved with 179 and
-       181 nets rerouted
+       181 nets rerouted. A1's whole sign-off of both grades in the release 1.2 build passed
+       every check but the mutant item, the frozen table and goals among them
