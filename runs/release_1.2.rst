@@ -29,7 +29,7 @@ the two are ``signoff-run`` and ``a1-signoff-run``, and every own check passed.
 
 ``make signoff`` on the fresh clone ran from 02:45 to 04:14 UTC, 89 minutes. A0's whole
 sign-off ran from 02:55 to 03:28 and A1's from 03:33 to 04:14. Two earlier attempts
-of the 1 GHz clone shared the machine with A1's run. The first, started at 03:28 once A0's run
+of the 1 GHz clone ran beside A1's run. The first, started at 03:28 once A0's run
 had ended, built its layout faster than foreseen and was stopped at 03:38 as its own whole
 sign-off began. The second, whose start was keyed to a line that came too early, ran its build
 from 03:38 and its A0 whole sign-off from 03:51 until it was stopped at 04:02, so that two whole
