@@ -275,7 +275,7 @@ estimates. What is open stands in [tb/pending](tb/pending). Known weaknesses:
   in every mode (+13.4 ps).
 - Release 1.2 was judged only under the release bars (`SIGNOFF_ARGS=--release`), so its record
   shows the mutant item as failed, not as open; and for eleven minutes the 800 MHz grade's A1
-  sign-off ran beside a stopped first attempt of the 1 GHz grade's A0 sign-off
+  sign-off ran beside a stopped earlier attempt of the 1 GHz grade's A0 sign-off
   ([runs/release_1.2.rst](runs/release_1.2.rst)).
 
 ## Using it
