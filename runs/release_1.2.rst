@@ -351,4 +351,7 @@ Continuous integration
 ``.ci/run`` on a clean clone of commit 994c54c, with an empty home folder and ``CI=true``, ran
 from 02:34 to 03:07 UTC beside the 800 MHz release build and passed: "11 passed, 0 failed". The
 release commit ebaca61 changes only the log name of one session of A1's stage from there, which
-CI does not run. The commits after the release commit change documents and run records only.
+CI does not run. The same script on a clean clone of commit 630efbb, which is the release commit
+with this record, the README and two documents added, ran from 05:37 to 06:02 UTC, alone on the
+machine, and passed "11 passed, 0 failed". The commits after the release commit change
+documents and run records only.

@@ -24,7 +24,7 @@ core-register read time-out, as a metal-only change on A0) of both grades. For e
 from A0's routed layout, ran the own checks of both, and then the whole sign-off of A0 and of A1
 under the release bars, one grade after the other, in 89 and 74 minutes
 ([runs/release_1.2.rst](runs/release_1.2.rst)). CI passed 11 of 11 on a clean clone of the
-commit before, which differs only in a log name of A1's stage. Every check of all four runs passed but the
+commit before it and of one after it with the release record. Every check of all four runs passed but the
 mutant score, which the release bars do not excuse and which stands on the pending list; every
 own check passed. A0's GDS, DEF, netlist and parasitics came out byte for byte equal to those
 of A0's landing (commit 104d907). Neither revision of either grade is **signed off**.
