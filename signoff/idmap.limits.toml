@@ -103,3 +103,9 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 18409
+
+# Power recovery of revision B0: the sustained run at the typical corner, 15% below the
+# 23.72 mW of revision A1
+[[goal]]
+figure = "power_mw"
+max = 20.1

@@ -106,3 +106,9 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 18409
+
+# Power recovery of revision B0: the sustained run at the typical corner, 15% below the
+# 30.16 mW of revision A1
+[[goal]]
+figure = "power_mw"
+max = 25.6
