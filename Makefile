@@ -87,14 +87,13 @@ FORCE:
 FIRST_RULES := tools/pnr.mk tools/synth.mk
 include $(wildcard $(FIRST_RULES))
 include $(filter-out $(FIRST_RULES),$(sort $(wildcard tools/*.mk)))
-include eco/a1.mk
 
 # Macro power views
 $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIBS),clock $(CLOCK_PERIOD_PS) ps)
 	@mkdir -p $(@D)
 	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@ $(CLOCK_PERIOD_PS)
 
-.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares model ci signoff signoff-run a1-signoff-run eco-signoff clean
+.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares model ci signoff signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -148,11 +147,10 @@ run_steps = passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The 800 MHz grade's bench and layout steps, revision A1's bench on the patched copy, then the
-# 1 GHz grade's bench and its flow through placement. Coverage and mutants run at 800 MHz only,
-# since the RTL is one for both grades. The bench runs at both periods, because its waits across
+# The 800 MHz grade's bench and layout steps, then the 1 GHz grade's bench and its flow through
+# placement. Coverage and mutants run at 800 MHz only, since the RTL is one for both grades. The bench runs at both periods, because its waits across
 # clocks must hold at either.
-CI_STEPS := bench place equivalence early check a1-bench-only
+CI_STEPS := bench place equivalence early check
 CI_GRADE_STEPS := bench-only place equivalence early check
 ci:
 	@$(call run_steps,$(CI_STEPS) $(foreach step,$(CI_GRADE_STEPS),grade-1g-$(step)),ci)
@@ -164,13 +162,9 @@ grade-1g-%:
 # The whole sign-off on the final layout, and the project's own checks
 # The layout to GDS comes first, since the abstract check reads it. The hand-off views are built
 # and checked ahead of the sign-off command, which compares them with the committed ones. The
-# IR figures for the hand-off read its report, so they come after it. Revision A1's layout is made
-# from A0's routed layout, with its own checks and hand-off views, before the two whole sign-offs,
-# A0's and then A1's.
+# IR figures for the hand-off read its report, so they come after it.
 SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors \
-  handoff-views handoff-test check-handoff \
-  a1 a1-check-floorplan a1-check-scan a1-check-bist a1-handoff-views \
-  signoff-run handoff-ir a1-signoff-run
+  handoff-views handoff-test check-handoff signoff-run handoff-ir
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
@@ -183,10 +177,6 @@ eco-signoff: eco views $(SYNTH_NETLIST)
 # SIGNOFF_ARGS passes options such as --record to the sign-off command
 signoff-run: views $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole $(SIGNOFF_ARGS)
-
-# Revision A1's whole sign-off, on its layout from make a1 and its hand-off views
-a1-signoff-run: a1 a1-handoff-views
-	signoff run $(A1_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/a1-whole $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(STAMPS) $(BUILD)/signoff $(BUILD)/equivalence $(BUILD)/sim

@@ -160,6 +160,17 @@ build = "tclsh tests/faults/busy_start_accepted.tcl"
 command = "make check-busy-start GRADE=$grade"
 says = "busy_start: FAIL"
 
+# The core-register read time-out, each seen to fail the bench
+[[fault]]
+name = "timeout_disabled"
+build = "tclsh tests/faults/timeout_disabled.tcl"
+fails = "bench"
+
+[[fault]]
+name = "start_in_timeout"
+build = "tclsh tests/faults/start_in_timeout.tcl"
+fails = "bench"
+
 [[fault]]
 name = "bist_last_element_writes"
 build = "tclsh tests/faults/bist_last_element_writes.tcl"

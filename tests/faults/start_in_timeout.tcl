@@ -2,4 +2,4 @@
 # A handshake that ends in the cycle in which a read times out then starts a request for that
 # read, owned, so the next read takes its answer.
 source [file join [file dirname [info script]] edit.tcl]
-plant build/a1_src/rtl/control_regs.sv { && !read_timeout;$} {;}
+plant rtl/control_regs.sv { && !read_timeout;$} {;}
