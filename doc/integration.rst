@@ -304,18 +304,12 @@ The AHB-Lite slave on ``fab_clk`` decodes a 4 KB window with ``ahb_haddr[11:0]``
 the interface specification. Reads of core-domain registers take wait states. Read the ID
 register (32'h1D4A_0100) to find the block, and write SLOT_LIMIT only to throttle traffic.
 
-Core-register reads work with ``clk`` at any rate from stopped to the grade's core clock. A stopped core clock
-can't answer, so a read of STATUS or a counter holds its wait states until ``clk`` runs again.
-If your fabric times out a stalled transfer, read only ID and SLOT_LIMIT while the core clock is
-gated off. A fabric reset abandons a read in its wait states, and the next core-register read
-waits until the abandoned handshake has ended.
-
-In revision A1 a core-register read that has waited 1,024 ``fab_clk`` cycles (5.12 us at
-200 MHz) ends with the ERROR response instead, so a stopped core clock no longer stalls the bus.
-With ``clk`` at 2 MHz or faster no read is cut short. Treat an ERROR from STATUS or a counter
-outside a core reset as "core clock not running", and read again once it runs; the next read is
-served with its own register. Slot-limit writes and the BIST hold are the same in both
-revisions.
+A read of STATUS or a counter that the core has not answered after 1,024 ``fab_clk`` cycles of
+wait (5.12 us at 200 MHz) ends with the ERROR response, so a stopped core clock never stalls the
+bus. With ``clk`` at 2 MHz or faster no read is cut short. Treat an ERROR from STATUS or a counter
+outside a core reset as "core clock not running", and read again once it runs. The next read is
+served with its own register. A fabric reset abandons a read in its wait states, and the next
+core-register read waits until the abandoned handshake has ended.
 
 Test
 ====
@@ -375,11 +369,12 @@ Shift
      - Notes
    * - ``scan_mode``
      - 1
-     - Held high through shift and capture. It opens the clock gates, holds BIST off and
-       passes ``rst_n`` straight to the core flip-flops.
+     - Held high through shift and capture. It opens the register files' clock gates, holds BIST
+       off and passes ``rst_n`` straight to the core flip-flops.
    * - ``scan_en``
      - 1
-     - Selects the scan inputs.
+     - Selects the scan inputs and opens every other clock gate, so each shift clocks every
+       flip-flop. It is low in capture, so capture tests the gates' enable logic.
    * - ``clk``, ``fab_clk``
      - 100 MHz
      - Both from one tester source, in phase.
@@ -739,7 +734,7 @@ grid of 18.8 by 19.1 um over the rows, named ``spare_<row>_<column>_<n>``. The g
 along both core edges and down the middle of each channel between the north macros. A module
 that would fall on a macro is left out, and one in a macro's halo or in the port strips along
 the west and east edges moves clear of it. Every logic cell is within 16.5 um of a free spare of
-each type. Each module holds these 23 cells:
+each type. Each module holds these 24 cells:
 
 .. list-table::
    :header-rows: 1
@@ -754,6 +749,9 @@ each type. Each module holds these 23 cells:
    * - ``DLLx1``
      - 1
      - Lockup latch, the chains' type
+   * - ``ICGx1``
+     - 1
+     - Clock gate, for new flip-flops that load under one condition
    * - ``INVx1``, ``BUFx2``
      - 2 each
      - Inverters and buffers
@@ -771,12 +769,34 @@ each type. Each module holds these 23 cells:
      - 1 each
      - Ties for the module's inputs
 
-The flip-flops, the latch and the one-input cells are tied low, and the inputs of the wider gates
-high. Every output is left open. The gates and ties are marked ``dont_touch`` in the database, so
-no repair step resizes or removes them. The 943 cells take 103.4 um2, 0.60% of the core, and
-are 0.95% of the block's instances (``make check-spares``). A spare that a revision puts to use
-joins the logic, and a used spare flip-flop must be on a scan chain, so the scan checks leave
-out only a spare flip-flop whose clock pin is tied.
+The flip-flops, the latch, the clock gate and the one-input cells are tied low, and the inputs of
+the wider gates high. The clock gate's clock, enable and test enable are all tied low, so it never
+toggles and has no scan or hold role while it is unused. Every output is left open. The logic
+gates and ties are marked ``dont_touch`` in the database, so no repair step resizes or removes
+them. The 984 cells take 114.2 um2, 0.66% of the core (``make check-spares``). A spare that a
+revision puts to use joins the logic, and a used spare flip-flop must be on a scan chain, so the
+scan checks leave out only a spare flip-flop whose clock pin is tied.
+
+Clocks for new flip-flops
+-------------------------
+
+Most core registers take their clock through a clock gate. A gated leaf, a clock net behind a
+gate, toggles only while its gate is open, so a new flip-flop on it would stop with the gate. A
+time-out counter on a gated leaf of the control port, for example, would not count while a read
+holds the bus. A metal fix must therefore clock a new flip-flop in one of two ways:
+
+* From an ungated leaf of its clock, a net that reaches the clock pins of flip-flops or latches
+  from the clock port through buffers and inverters alone. The register files' gates count as
+  gates.
+* From the module's spare ``ICGx1``, with its clock pin on an ungated leaf, its enable on the new
+  logic's load condition and its test enable on ``scan_en``, as every gate of the core has.
+
+``make check-spares`` reports, for every module, the distance from its spare flip-flops to the
+nearest pin of an ungated leaf of ``clk``, ``fab_clk`` and ``tap_tck``, measured along the tracks.
+It fails when a module is more than 25 um from an ungated leaf of a clock that it serves, which
+is one with a register, gated or not, within 25 um of the module. The limit is the spare reach
+of 16.5 um, which is up to 23.3 um along the tracks, with a little added. A 25 um stub adds about
+3.6 fF to the leaf and under 3 ps to the new flip-flop's clock.
 
 Hand-off views
 ==============
@@ -943,5 +963,5 @@ Open items
   crossing check. Metastability is argued, not simulated. A read request cleared while both
   resets are asserted with ``clk`` slow relies on the core reset lasting at least four
   ``clk`` cycles.
-* A core-register read holds its wait states while ``clk`` is stopped, and the BIST hold
-  before a run has no time-out. Both rely on the core clock running and the intake emptying.
+* The BIST hold before a run has no time-out. It relies on the core clock running and the intake
+  emptying.

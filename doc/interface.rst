@@ -3,13 +3,13 @@ Transaction-ID mapper: ports, registers and ordering
 ====================================================
 
 This document gives what you see at the ports and registers of ``idmap``, fully enough to
-verify the block from it. It describes revision A0, the released design, and revision A1 of
-release 1.2 wherever the two differ, which is only in the time-out of a core-register read (Read
-time-out in revision A1). Each port is sampled and driven on the rising edge of its
-clock, except ``tap_tdo``, which changes on the falling edge of TCK. A handshake completes at
-a rising edge at which valid and ready are both high. Outputs that carry a payload hold their
-last value while their valid is low. Only the valids, the readies, ``ahb_hreadyout``,
-``ahb_hresp`` and ``tap_tdo`` have defined values when idle.
+verify the block from it. It describes revision B0 of release 1.3, whose behaviour at the ports
+and registers equals that of revision A1 of release 1.2. The clock gates that B0 adds change no
+behaviour. The revisions are listed in the specification (Revisions). Each port is sampled
+and driven on the rising edge of its clock, except ``tap_tdo``, which changes on the falling
+edge of TCK. A handshake completes at a rising edge at which valid and ready are both high.
+Outputs that carry a payload hold their last value while their valid is low. Only the valids,
+the readies, ``ahb_hreadyout``, ``ahb_hresp`` and ``tap_tdo`` have defined values when idle.
 
 Ports
 =====
@@ -52,12 +52,13 @@ Clocks, resets and scan
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable.
+     - Scan shift enable. Also opens the clock gates of the core registers, so a shift clocks
+       every flip-flop. Held low in function and capture.
    * - ``scan_mode``
      - in
      - 1
-     - Test mode. Bypasses the reset synchronizer, opens the clock gates and holds BIST
-       off. Held low in function.
+     - Test mode. Bypasses the reset synchronizer, opens the register files' clock gates and
+       holds BIST off. Held low in function.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - 16
@@ -531,42 +532,33 @@ Any access to a core-domain register (STATUS or a counter, read or write) during
 ends with an ERROR response of two cycles, as AHB-Lite requires. So does a read whose value
 the core sampled while in reset. ID and SLOT_LIMIT are served normally.
 
-Core-register reads work with ``clk`` at any rate from stopped to the grade's core clock (800 MHz or 1 GHz), whatever its relation
-to ``fab_clk``. A stopped core clock can't answer, so a read holds its wait states until ``clk``
-runs again and then returns the current value. A fabric reset abandons a read in its wait states,
-and the next read returns its own register, however slow ``clk`` is. The handshake of the
-abandoned read still runs to its end, because the core may take the request long after the
-reset, and its value is dropped. A core-register read after the reset waits for that. Revision
-A1 bounds these waits, as described next.
+Core-register reads are served with ``clk`` at any rate from 2 MHz to the grade's core clock
+(800 MHz or 1 GHz), whatever its relation to ``fab_clk``. A read that a stopped or slower core
+clock can't answer in time ends with ERROR, as described next. A fabric reset abandons a read in
+its wait states, and the next read returns its own register. The handshake of the abandoned read
+still runs to its end, because the core may take the request long after the reset, and its value
+is dropped. A core-register read after the reset waits for that.
 
-Read time-out in revision A1
-----------------------------
+Read time-out
+-------------
 
-Revision A1 ends a core-register read that the core has not answered in time with an ERROR
-response, so that a stopped or very slow ``clk`` no longer hangs the fabric bus. Everything else
-at the ports and registers is the same in both revisions.
+A core-register read that the core has not answered in time ends with an ERROR response, so a
+stopped or very slow ``clk`` doesn't hang the fabric bus.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 45 55
 
    * - Case
-     - Revision A0
-     - Revision A1
+     - Outcome
    * - Core-register read with ``clk`` at 2 MHz (500 ns) or faster
-     - Served
      - Served, never cut short
    * - Core-register read that gets no answer within 1,024 wait states (``clk`` stopped, or
        slower than 2 MHz)
-     - Holds its wait states until ``clk`` runs again, then served
      - ERROR response after 1,024 wait states
    * - Core-register read after one that timed out
-     - Does not occur
      - Waits for the earlier request's handshake to end, then sends its own. Served once
        ``clk`` runs, and ERROR after 1,024 wait states while it does not
-   * - STATUS or counter access during a core reset, SLOT_LIMIT write, ID or SLOT_LIMIT read
-     - As described above
-     - Unchanged
 
 The slave counts the wait states of each core-register read in ``fab_clk`` cycles. The count
 starts at zero with each read, runs only while the read waits, and is cleared by ``fab_rst_n``.
@@ -588,7 +580,7 @@ ending, whose answer the next read would otherwise take as its own.
 
 With ``clk`` at 2 MHz (a 500 ns period) or faster, no read is ever cut short. The longest wait is
 that of the first read after a fabric reset that met a request in flight, which the
-specification derives (Clocks and resets, Read time-out in revision A1).
+specification derives (Clocks and resets, Read time-out).
 
 Test access port and memory BIST
 ================================
@@ -759,11 +751,11 @@ list or resource, or states that their order is free.
    * - An AHB access in the first ``fab_clk`` cycle after ``fab_rst_n`` rises
      - Served. A core-register access waits until a handshake that the reset met has ended
        and the core's acknowledge reads low, which takes about six ``fab_clk`` cycles with
-       ``clk`` at 800 MHz. In revision A1 a core-register read that has waited 1,024 cycles
+       ``clk`` at 800 MHz. A core-register read that has waited 1,024 cycles
        ends with ERROR, which can happen only with ``clk`` stopped or slower than 2 MHz.
-   * - A core-register read whose answer arrives in its 1,024th wait state (revision A1)
+   * - A core-register read whose answer arrives in its 1,024th wait state
      - Served with OKAY. The time-out acts only on a read without an answer.
-   * - A handshake that ends in the cycle in which the waiting read times out (revision A1)
+   * - A handshake that ends in the cycle in which the waiting read times out
      - The read ends with ERROR and no request starts for it. The next read sends its own
        request and returns its own register.
    * - A TAP reset alone, in mid-traffic

@@ -18,11 +18,9 @@ The block is built flat in ASAP7 in two speed grades from one RTL, ``idmap`` at 
 an IEEE 1149.1 TAP. A control port on AHB-Lite holds identification, status, a slot limit
 and event counters.
 
-Release 1.2 has two revisions in each grade. Revision A0 is the released RTL, with spare cells
-added to its layout. Revision A1 adds a time-out to core-register reads on the control port,
-built as a metal-only change on A0's routed layout (see Read time-out in revision A1). The
-repository's RTL is A0's, and A1's changes to the RTL, the reference model and the testbench are
-patches that the build applies to a copy of it.
+This document describes revision B0 of release 1.3. Its RTL is that of revision A1, with the
+time-out of core-register reads, and adds clock gating of the core registers. What you see at
+the ports and registers of B0 is what A1 gives (see Revisions).
 
 The ports, the registers and the outcome of every case in which requests meet on one
 address or resource are given in the interface specification. This document describes how
@@ -52,6 +50,31 @@ Sizes and names
      - ``func``, ``shift``, ``capture``, ``mbist``
    * - Port prefixes
      - ``l2_`` west, ``axi_`` east, ``ahb_`` control, ``tap_`` test access, ``scan_`` scan
+
+Revisions
+---------
+
+Each grade has three revisions. The repository builds B0. Revisions A0 and A1 are rebuilt from
+release 1.2's commit, ebaca61, with ``make signoff GRADE=...``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Revision
+     - Release
+     - Contents
+   * - A0
+     - 1.2 (ebaca61)
+     - Release 1.2's RTL, with spare cells in its layout. A core-register read holds its wait
+       states until the core answers.
+   * - A1
+     - 1.2 (ebaca61)
+     - A0 with the core-register read time-out, made on the metal masks alone
+   * - B0
+     - 1.3
+     - A1's RTL with clock gating, in a new layout. Its behaviour at the ports and registers
+       equals A1's.
 
 Function
 ========
@@ -239,6 +262,14 @@ takes effect when the core clock runs again. Each synchronizer and
 clock gate is a wrapper module. No port uses a divided clock, and each port is timed to the
 clock it belongs to.
 
+A group of core registers that loads under one condition takes its clock from a clock gate
+(``clock_gate``, an ``ICGx1``). Each register keeps its own load condition and reset, and the
+gate's enable covers both for every register behind it, so a gate saves power and never decides
+a value. The reset term of an enable comes from the last flip-flop of the core reset
+synchronizer, ahead of its ``scan_mode`` bypass, and no port reaches the enable of a gate on
+``clk``. The test enable of these gates is ``scan_en``. The register files' gates take the port
+enables and open with ``scan_mode``.
+
 Core flip-flops have a synchronous reset from ``rst_n`` after a two-stage synchronizer, or
 none. The AHB-Lite slave takes ``fab_rst_n`` directly as a synchronous reset, because the
 fabric releases it on a ``fab_clk`` edge. The first transfer after a fabric reset is then
@@ -267,24 +298,24 @@ is in reset.
      - Returns the AHB-Lite registers to their reset values while traffic goes on. The reset
        value of SLOT_LIMIT is sent to the core. The first transfer after the reset is served.
        A register-read or slot-limit handshake that the reset meets runs to its end, and a
-       read's value is dropped. A core-register access then waits for that. In revision A1
-       that wait ends with ERROR after 1,024 ``fab_clk`` cycles, which only a ``clk`` slower
-       than 2 MHz allows.
+       read's value is dropped. A core-register access then waits for that. The wait ends
+       with ERROR after 1,024 ``fab_clk`` cycles, which only a ``clk`` slower than 2 MHz
+       allows.
    * - ``tap_trst_n``
      - Puts the TAP in Test-Logic-Reset with BYPASS selected and aborts a BIST run in
        progress. The macros return to function and the request channel is released. Traffic
        goes on.
 
-Read time-out in revision A1
-----------------------------
+Read time-out
+-------------
 
-In revision A0 a core-register read holds its wait states until the core answers, so a stopped
-``clk`` hangs the fabric bus. Revision A1 ends such a read with the two-cycle ERROR response
-after 1,024 ``fab_clk`` cycles of wait (5.12 us). A 10-bit counter in the AHB-Lite slave counts
-the wait states of the read in progress. It is held at zero outside a read's wait, so it
-restarts with each read, and ``fab_rst_n`` clears it. The value is fixed and has no register,
-which keeps the change to 10 flip-flops and a few dozen gates in the ``fab_clk`` domain, within
-reach of the spare cells.
+A core-register read that the core has not answered after 1,024 ``fab_clk`` cycles of wait
+(5.12 us) ends with the two-cycle ERROR response, so a stopped ``clk`` doesn't hang the fabric
+bus. A 10-bit counter in the AHB-Lite slave counts the wait states of the read in progress. It
+is held at zero outside a read's wait, so it restarts with each read, and ``fab_rst_n`` clears
+it. The value is fixed and has no register. The time-out came in revision A1 as 10 flip-flops
+and a few dozen gates in the ``fab_clk`` domain, made from spare cells, and B0 has the same
+logic in its RTL.
 
 The time-out does not withdraw the request. Its handshake ends whenever ``clk`` runs, and its
 answer is dropped through ``read_owned``, the flag that already drops the answer to a request
@@ -334,9 +365,10 @@ chains, with a lockup latch (``DLLx1_ASAP7_75t_R``) wherever a chain passes from
 to the other. No chain ends on the first stage of a synchronizer. Scan flip-flops
 (``SDFH``) replace plain ones after the floorplan, and the chains are stitched by location
 after the first global placement. Chain order therefore costs functional timing nothing.
-``scan_mode`` bypasses the reset synchronizer, opens the clock gates and holds BIST off.
-Shift runs at 100 MHz on ``clk`` and ``fab_clk`` from the tester. Capture runs at speed,
-with the functional periods. The chain order is delivered with the hand-off views.
+``scan_mode`` bypasses the reset synchronizer, opens the register files' clock gates and holds
+BIST off. ``scan_en`` opens every other clock gate, so a shift clocks every flip-flop, and
+capture, with ``scan_en`` low, tests the gates' enable logic. Shift runs at 100 MHz on ``clk``
+and ``fab_clk`` from the tester. Capture runs at speed, with the functional periods. The chain order is delivered with the hand-off views.
 
 Memory BIST
 -----------
@@ -532,8 +564,9 @@ Clock structure
 Each clock has its own tree from its south-edge pin. ``clk`` enters near the middle of the
 south edge, from where the tree reaches both halves of the band and both macro rows evenly. The
 macro clocks are gated in their wrappers by the port enables, and the gates sit beside the
-macros. Scan shift drives ``clk`` and ``fab_clk`` from the tester at 100 MHz through the same
-trees.
+macros. The gates of the core registers are the branch points of the ``clk`` tree, each placed
+near its registers. Scan shift drives ``clk`` and ``fab_clk`` from the tester at 100 MHz through
+the same trees.
 
 Timing budgets
 ==============
