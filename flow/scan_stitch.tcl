@@ -5,18 +5,6 @@ set group_size 32
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Name each scan flop's clock
-set clock_of [dict create]
-foreach clock {clk fab_clk} {
-  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-    set name [string map {\\ {}} [get_full_name $cell]]
-    if {[dict exists $clock_of $name]} {
-      error "register $name is clocked by both core and fabric clocks"
-    }
-    dict set clock_of $name $clock
-  }
-}
-
 # Tell whether a flop's clock pin is tied, as on an unused spare
 proc clock_tied {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -27,6 +15,37 @@ proc clock_tied {inst} {
   return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# Follow a clock pin back to its port through buffers and clock gates (CLK to GCLK), and give
+# the port with the gate nearest the pin, which is empty for a flop on an ungated net
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gate {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gate]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      if {$gate eq {}} {
+        set gate [$cell getName]
+      }
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return {}
+}
+
 # Collect the scan flops with their places, leaving out spares with a tied clock
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -34,17 +53,28 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set plain [string map {\\ {}} $name]
-  if {![dict exists $clock_of $plain]} {
+  lassign [clock_source $inst] clock gate
+  if {$clock ni {clk fab_clk}} {
     error "scan flop $name has neither the core nor the fabric clock"
   }
   set box [$inst getBBox]
-  dict set flops $name [list $inst [dict get $clock_of $plain] \
-    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  dict set flops $name [list $inst $clock \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    [expr {$gate eq {} ? $clock : $gate}]]
 }
 set flop_count [dict size $flops]
 set core_count [llength [lsearch -all -exact [lmap flop [dict values $flops] {lindex $flop 1}] clk]]
+set gated_count 0
+set gates [dict create]
+dict for {name flop} $flops {
+  lassign $flop inst clock x y branch
+  if {$branch ne $clock} {
+    incr gated_count
+    dict incr gates $branch
+  }
+}
 puts "Scan: $flop_count scan flops, $core_count on clk and [expr {$flop_count - $core_count}] on fab_clk"
+puts "Scan: $gated_count scan flops behind [dict size $gates] clock gates"
 
 # Tell whether one flop feeds another's data input directly or through a buffer or inverter
 proc feeds {from to} {
@@ -124,12 +154,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
-# Order a chain's flops of one clock up the west half of its strip and down the east half
-proc serpentine {units} {
+# Order places up the west half of a strip and down the east half, split at their median or at
+# the middle given
+proc serpentine {units {middle {}}} {
   if {[llength $units] == 0} {
     return {}
   }
-  set middle [lindex [lsort -real [lmap unit $units {lindex $unit 0}]] [expr {[llength $units] / 2}]]
+  if {$middle eq {}} {
+    set middle [lindex [lsort -real [lmap unit $units {lindex $unit 0}]] [expr {[llength $units] / 2}]]
+  }
   set up {}
   set down {}
   foreach unit $units {
@@ -142,9 +175,42 @@ proc serpentine {units} {
   return [concat [lsort -real -increasing -index 1 $up] [lsort -real -decreasing -index 1 $down]]
 }
 
+# Keep the flops of one gate branch together, so that scan neighbours share a clock arrival and
+# no hold buffer is spent on the link. The branches follow the strip's serpentine by their centres,
+# and each is a small serpentine of its own. Give the order and the places where fabric flops may
+# go in without splitting a branch.
+proc order_branches {units} {
+  set branches [dict create]
+  foreach unit $units {
+    dict lappend branches [lindex [dict get $::flops [lindex $unit 2 0]] 4] $unit
+  }
+  if {[dict size $branches] < 2} {
+    return [list [serpentine $units] [expr {[llength $units] / 2}]]
+  }
+  set middle [lindex [lsort -real [lmap unit $units {lindex $unit 0}]] [expr {[llength $units] / 2}]]
+  set centres {}
+  dict for {branch members} $branches {
+    set xs [lmap unit $members {lindex $unit 0}]
+    set ys [lmap unit $members {lindex $unit 1}]
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $branch]
+  }
+  set ordered {}
+  set boundaries {}
+  foreach centre [serpentine $centres $middle] {
+    if {[llength $ordered] > 0} {
+      lappend boundaries [llength $ordered]
+    }
+    set ordered [concat $ordered [serpentine [dict get $branches [lindex $centre 2]]]]
+  }
+  return [list $ordered $boundaries]
+}
+
 # Start and end every chain on core flops, as scan_in and scan_out are timed on the core clock,
-# and put the fabric flops between the way up and the way down
-proc order_chain {members} {
+# and put the fabric flops between the way up and the way down, at the branch boundary nearest
+# the middle. Without by_branch the flops follow the serpentine alone, which is kept to report
+# what the branch order saves.
+proc order_chain {members {by_branch 1}} {
   set core {}
   set fabric {}
   foreach unit $members {
@@ -154,15 +220,40 @@ proc order_chain {members} {
       lappend fabric $unit
     }
   }
-  set core [serpentine $core]
   set half [expr {[llength $core] / 2}]
+  if {$by_branch} {
+    lassign [order_branches $core] core boundaries
+    foreach boundary $boundaries {
+      if {abs($boundary - [llength $core] / 2.0) < abs($half - [llength $core] / 2.0)} {
+        set half $boundary
+      }
+    }
+    set fabric [lindex [order_branches $fabric] 0]
+  } else {
+    set core [serpentine $core]
+    set fabric [serpentine $fabric]
+  }
   set ordered {}
-  foreach unit [concat [lrange $core 0 [expr {$half - 1}]] [serpentine $fabric] [lrange $core $half end]] {
+  foreach unit [concat [lrange $core 0 [expr {$half - 1}]] $fabric [lrange $core $half end]] {
     foreach name [lindex $unit 2] {
       lappend ordered $name
     }
   }
   return $ordered
+}
+
+# Count the links between flops of one clock on different gate branches
+proc branch_crossings {order} {
+  set count 0
+  set previous {}
+  foreach name $order {
+    lassign [dict get $::flops $name] inst clock x y branch
+    if {$previous ne {} && [lindex $previous 0] eq $clock && [lindex $previous 1] ne $branch} {
+      incr count
+    }
+    set previous [list $clock $branch]
+  }
+  return $count
 }
 
 # Give a flop's output a net, making one if it drives nothing yet
@@ -230,17 +321,25 @@ proc drive_scan_out {port net} {
 set description {}
 set lockups 0
 set lengths {}
+set orders {}
+set crossings_before 0
+set crossings 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [order_chain [lindex $chains $chain]]
+  lappend orders $order
+  incr crossings_before [branch_crossings [order_chain [lindex $chains $chain] 0]]
+  incr crossings [branch_crossings $order]
   set previous [port_net "scan_in\[$chain\]"]
   set previous_clock {}
   set previous_inst {}
   set elements {}
+  set chain_lockups 0
   foreach name $order {
     lassign [dict get $flops $name] inst clock x y
     if {$previous_clock ne {} && $clock ne $previous_clock} {
       set clock_net [[$previous_inst findITerm CLK] getNet]
-      set lockup_name "scan_lockup_${chain}_[llength [lsearch -all $elements scan_lockup_*]]"
+      set lockup_name "scan_lockup_${chain}_$chain_lockups"
+      incr chain_lockups
       set lockup [add_cell DLLx1_ASAP7_75t_R $lockup_name $x $y]
       set lockup_net [odb::dbNet_create $block "${lockup_name}_q"]
       [$lockup findITerm D] connect $previous
@@ -261,11 +360,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend description [concat $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $elements]
 }
 puts "Scan: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
+puts "Scan: $crossings links cross gate branches, $crossings_before in location order alone"
 
 # Buffer scan_en: a cell per group of nearby flops, one per chain above them
 set scan_enable [port_net scan_en]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set order [order_chain [lindex $chains $chain]]
+  set order [lindex $orders $chain]
   set group_buffers {}
   for {set start 0} {$start < [llength $order]} {incr start $group_size} {
     set group [lrange $order $start [expr {$start + $group_size - 1}]]

@@ -3,11 +3,11 @@
 # Modules of one fixed mix stand on a grid over the rows. Its columns run along both core edges
 # and, at half the pitch of the north macro pairs, down the middle of each channel between them.
 # A grid point on a macro is dropped, and one in a halo moves to the nearest clear point within
-# half a pitch. Inputs are tied and outputs stay free. The gates are dont_touch, but the flops and
-# the latch are not, because the clock tree builder stops on a dont_touch flop.
+# half a pitch. Inputs are tied and outputs stay free. The gates are dont_touch, but the flops, the
+# latch and the clock gate are not, because the clock tree builder stops on a dont_touch flop.
 set spare_pitch 20.0
 set spare_mix {SDFHx1 SDFHx1 INVx1 INVx1 BUFx2 BUFx2 HB1xp67 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33
-  AND2x2 OR2x2 XOR2xp5 XNOR2xp5 AO22x1 AOI22xp5 OAI22xp5 AO21x1 HAxp5 DLLx1}
+  AND2x2 OR2x2 XOR2xp5 XNOR2xp5 AO22x1 AOI22xp5 OAI22xp5 AO21x1 HAxp5 DLLx1 ICGx1}
 set spare_row_width 3.3
 set spare_halo 2.16
 
@@ -21,9 +21,21 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
+# Count the rows of one module's stack
+set module_rows 1
+set cursor_x 0.0
+foreach type [concat $spare_mix TIELOx1 TIEHIx1] {
+  set width [expr {[[$db findMaster ${type}_ASAP7_75t_R] getWidth] / double($dbu)}]
+  if {$cursor_x + $width > $spare_row_width + 1e-6} {
+    incr module_rows
+    set cursor_x 0.0
+  }
+  set cursor_x [expr {$cursor_x + $width}]
+}
+
 # Collect the macros, and the keep-outs: macros grown by their halo and by half a module
 set module_half_width [expr {$spare_row_width / 2.0}]
-set module_half_height [expr {1.5 * $row_height}]
+set module_half_height [expr {$module_rows * $row_height / 2.0}]
 set macro_boxes {}
 set keep_outs {}
 foreach inst [$block getInsts] {
@@ -144,7 +156,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     incr index
     lassign [spare_tie ${prefix}_$index TIEHIx1_ASAP7_75t_R] high high_net
 
-    # Tie sequential and one-input cells low, and the inputs of wider gates high
+    # Tie sequential and one-input cells low, and the inputs of wider gates high. The clock gate is
+    # sequential, so its clock, enable and test enable are all tied low and it never toggles.
     foreach inst $cells {
       set master [$inst getMaster]
       set inputs {}
@@ -185,5 +198,5 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     incr modules
   }
 }
-puts [format "Spares: %d modules of %d cells on a grid of %d columns and %d rows, %.1f x %.1f um, %d moved out of halos, %d dropped on macros" \
-  $modules [expr {[llength $spare_mix] + 2}] [expr {$columns + 1}] $grid_rows $pitch_x $pitch_y $moved $dropped]
+puts [format "Spares: %d modules of %d cells in %d rows on a grid of %d columns and %d rows, %.1f x %.1f um, %d moved out of halos, %d dropped on macros" \
+  $modules [expr {[llength $spare_mix] + 2}] $module_rows [expr {$columns + 1}] $grid_rows $pitch_x $pitch_y $moved $dropped]

@@ -116,7 +116,9 @@ proc source_of {net} {
   fail "net $net passes through more than 64 buffers"
 }
 
-# Find the clock port of a cell's clock pin, through the tree and its clock gates
+# Find the clock port of a cell's clock pin, through the tree and its clock gates, and note the
+# gate nearest the pin
+set gate_of [dict create]
 proc clock_of {inst} {
   set net [dict get $::pins_of $inst CLK]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -131,6 +133,9 @@ proc clock_of {inst} {
       return $name
     }
     if {$kind eq "cell" && [string match ICG* [dict get $::master_of $name]]} {
+      if {![dict exists $::gate_of $inst]} {
+        dict set ::gate_of $inst $name
+      }
       set net [dict get $::pins_of $name CLK]
       continue
     }
@@ -153,6 +158,8 @@ foreach line [split [read_text $chain_file] "\n"] {
   set inversions 0
   set segments {}
   set lockups {}
+  set flop_clock {}
+  set after_lockup 0
   foreach cell $cells {
     if {![dict exists $master_of $cell]} {
       fail "chain $chain: $cell is not in the netlist"
@@ -175,9 +182,21 @@ foreach line [split [read_text $chain_file] "\n"] {
     incr inversions $link_inversions
     set clock [clock_of $cell]
     if {$lockup} {
+      if {$clock ne $flop_clock} {
+        fail "chain $chain: lockup $cell takes $clock, not the clock of the flop before it"
+      }
+      set after_lockup 1
       lappend lockups [list $cell $clock $position]
       incr total_lockups
     } else {
+      if {$flop_clock ne {} && $clock ne $flop_clock && !$after_lockup} {
+        fail "chain $chain: passes from $flop_clock to $clock at $cell without a lockup latch"
+      }
+      if {$after_lockup && $clock eq $flop_clock} {
+        fail "chain $chain: lockup latch before $cell without a change of clock"
+      }
+      set flop_clock $clock
+      set after_lockup 0
       incr position
       incr inversions
       if {[llength $segments] > 0 && [lindex $segments end 0] eq $clock} {
@@ -244,4 +263,5 @@ file rename -force $target.new $target
 
 set lengths [lmap item $chains {lindex $item 3}]
 puts "chain_description: $total_flops flops in chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $total_lockups lockup latches"
+puts "chain_description: [dict size $gate_of] flops and latches behind [llength [lsort -unique [dict values $gate_of]]] clock gates"
 puts "chain_description: wrote $target"

@@ -402,13 +402,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Name each register's clock
-set clock_of [dict create]
-foreach clock [all_clocks] {
-  foreach cell [all_registers -clock [get_name $clock] -cells] {
-    dict set clock_of [string map {\\ {}} [get_full_name $cell]] [get_name $clock]
-  }
-}
+# Find the design's cells by name and pin
 proc inst_named {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -455,16 +449,33 @@ proc fed_by {net source} {
   return [expr {[source_of $net] eq [list $source 0]}]
 }
 
-# Follow a clock net back through the tree's buffers, which the fabric tree's delay chain makes deep
-proc clock_root {net} {
+# Follow a clock net back to its port through the tree's buffers, which the fabric tree's delay
+# chain makes deep, and through clock gates from GCLK to CLK. Give the port, or none where the
+# path meets any other cell, and the gates passed from the pin outwards.
+proc clock_trace {net} {
+  set gates {}
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gates]
+      }
+    }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       break
     }
-    set net [net_of [$driver getInst] A]
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [net_of $cell A]
+    } elseif {[string match ICG* $master] && [[$driver getMTerm] getName] eq "GCLK"} {
+      lappend gates [$cell getName]
+      set net [net_of $cell CLK]
+    } else {
+      break
+    }
   }
-  return $net
+  return [list none $gates]
 }
 
 # Check the chains: count, balance, links, lockups and ends
@@ -472,6 +483,9 @@ set problems {}
 set lengths {}
 set chained [dict create]
 set lockup_count 0
+set crossings 0
+set scan_gates [dict create]
+set gated_flops 0
 if {[llength $chains] != $chain_count} {
   lappend problems "[llength $chains] chains, not $chain_count"
 }
@@ -485,8 +499,9 @@ foreach chain $chains {
   }
   set previous_net [lindex [source_of [$scan_in getNet]] 0]
   set previous_clock {}
-  set previous_clock_net {}
+  set previous_branch {}
   set previous_name {}
+  set after_lockup 0
   set length 0
   foreach name [lrange $chain 3 end] {
     set inst [inst_named $name]
@@ -500,11 +515,12 @@ foreach chain $chains {
       if {![fed_by [net_of $inst D] $previous_net]} {
         lappend problems "lockup $name is not fed by the cell before it"
       }
-      if {[clock_root [net_of $inst CLK]] ne [clock_root $previous_clock_net]} {
-        lappend problems "lockup $name is not clocked by the flop before it"
+      set lockup_clock [lindex [clock_trace [net_of $inst CLK]] 0]
+      if {$previous_clock eq {} || $lockup_clock ne $previous_clock} {
+        lappend problems "lockup $name is clocked by $lockup_clock, not by the clock of the flop before it"
       }
       set previous_net [net_of $inst Q]
-      set previous_clock lockup
+      set after_lockup 1
       continue
     }
     if {![string match SDFH* $master]} {
@@ -512,25 +528,35 @@ foreach chain $chains {
       break
     }
     incr length
-    set plain [string map {\\ {}} $name]
-    dict incr chained $plain
-    set clock [expr {[dict exists $clock_of $plain] ? [dict get $clock_of $plain] : "none"}]
+    dict incr chained [string map {\\ {}} $name]
+    lassign [clock_trace [net_of $inst CLK]] clock gates
     if {$clock ni {clk fab_clk}} {
       lappend problems "$name in chain $index is clocked by $clock"
+    }
+    if {[llength $gates] > 0} {
+      incr gated_flops
+    }
+    foreach gate $gates {
+      dict set scan_gates $gate 1
     }
     if {![fed_by [net_of $inst SI] $previous_net]} {
       lappend problems "$name in chain $index is not fed by the cell before it"
     }
-    if {$previous_clock ne {} && $previous_clock ne "lockup" && $previous_clock ne $clock} {
+    if {$previous_clock ne {} && !$after_lockup && $previous_clock ne $clock} {
       lappend problems "chain $index passes from $previous_clock to $clock at $name without a lockup"
     }
-    if {$previous_clock eq "lockup" && $previous_name ne {} && [dict get $clock_of [string map {\\ {}} $previous_name]] eq $clock} {
+    if {$after_lockup && $previous_clock eq $clock} {
       lappend problems "chain $index has a lockup at $name without a change of clock"
+    }
+    set branch [lindex $gates 0]
+    if {$previous_clock eq $clock && $previous_branch ne $branch} {
+      incr crossings
     }
     set previous_net [net_of $inst QN]
     set previous_clock $clock
-    set previous_clock_net [net_of $inst CLK]
+    set previous_branch $branch
     set previous_name $name
+    set after_lockup 0
   }
   if {[string match *stage1* $previous_name]} {
     lappend problems "chain $index ends on the synchronizer stage $previous_name"
@@ -558,7 +584,39 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc:
   lappend problems "chain lengths run from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
 judge chains [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? "[llength $problems], such as [join [lrange $problems 0 2] {; }]" : "[llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, all $scan_flops scan flops, $lockup_count lockup latches, $spare_flops spare flops with a tied clock left out"}]
+  [expr {[llength $problems] ? "[llength $problems], such as [join [lrange $problems 0 2] {; }]" : "[llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, all $scan_flops scan flops, $lockup_count lockup latches, $spare_flops spare flops with a tied clock left out, $gated_flops flops behind [dict size $scan_gates] clock gates, $crossings links across gate branches"}]
+
+# Check that every gate ahead of scan flops takes its test enable from scan_en, so that shift
+# clocks every flop whatever the gate's enable. A gate of the register files alone may take
+# scan_mode instead, and a spare gate with a tied clock is left out.
+set problems {}
+set test_enables [list [list [[$block findBTerm scan_en] getNet] 0]]
+set other_enables [concat $test_enables [list [list [[$block findBTerm scan_mode] getNet] 0]]]
+set counted [dict create scan 0 other 0 spare 0]
+foreach cell $cells {
+  if {![string match ICG* [[$cell getMaster] getName]]} {
+    continue
+  }
+  if {[clock_tied $cell]} {
+    dict incr counted spare
+    continue
+  }
+  set source [source_of [net_of $cell SE]]
+  set source_name [expr {[lindex $source 0] eq "NULL" ? "nowhere" : [[lindex $source 0] getName]}]
+  if {[dict exists $scan_gates [$cell getName]]} {
+    dict incr counted scan
+    if {$source ni $test_enables} {
+      lappend problems "[$cell getName] clocks scan flops and takes its test enable from $source_name"
+    }
+  } else {
+    dict incr counted other
+    if {$source ni $other_enables} {
+      lappend problems "[$cell getName] takes its test enable from $source_name"
+    }
+  }
+}
+judge clock-gates [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? "[llength $problems], such as [join [lrange $problems 0 2] {; }]" : "[dict get $counted scan] gates ahead of scan flops held open by scan_en, [dict get $counted other] other gates by scan_en or scan_mode, [dict get $counted spare] spare gates with a tied clock"}]
 
 # Check that scan_en reaches every scan flop through a tree of buffers or inverter pairs
 set problems {}

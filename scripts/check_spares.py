@@ -9,12 +9,20 @@ import sys
 MIX = collections.Counter({
     "SDFHx1": 2, "INVx1": 2, "BUFx2": 2, "HB1xp67": 1, "NAND2xp5": 2, "NOR2xp33": 2,
     "AND2x2": 1, "OR2x2": 1, "XOR2xp5": 1, "XNOR2xp5": 1, "AO22x1": 1, "AOI22xp5": 1,
-    "OAI22xp5": 1, "AO21x1": 1, "HAxp5": 1, "DLLx1": 1, "TIELOx1": 1, "TIEHIx1": 1,
+    "OAI22xp5": 1, "AO21x1": 1, "HAxp5": 1, "DLLx1": 1, "ICGx1": 1, "TIELOx1": 1, "TIEHIx1": 1,
 })
 TIES = ("TIELOx1", "TIEHIx1")
+TIED_LOW = ("SDFHx1", "DLLx1", "ICGx1")
 # The grid of about 20 um leaves every cell within about 15 um of a module. The modules along the
 # west and east edges stand 8.5 um inside the port strips, which adds about 1.5 um there.
 DISTANCE_LIMIT_UM = 16.5
+# A new flip-flop takes its clock from an ungated leaf or through the module's spare gate, whose
+# clock comes from such a leaf, so the stub runs from the module's spare flip-flop to a pin of the
+# leaf. The limit is the spare reach routed on two layers (16.5 um at 45 degrees is 23.3 um along
+# the tracks) and a little more. At the clock wire's 0.145 fF and 51 ohm per um, 25 um adds about
+# 3.6 fF to the leaf and under 3 ps to the new flip-flop's clock.
+LEAF_LIMIT_UM = 25.0
+CLOCKS = ("clk", "fab_clk", "tap_tck")
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\d+)$")
 NOT_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -35,7 +43,8 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set(), "inputs": set()}
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set(), "inputs": set(),
+                                     "clocks": set()}
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
                 elif name and words[0] == "CLASS" and pin is None:
@@ -55,6 +64,8 @@ def read_lefs(paths):
                         masters[name]["outputs"].add(pin)
                     elif use in ("SIGNAL", "CLOCK") and direction == "INPUT":
                         masters[name]["inputs"].add(pin)
+                    if use == "CLOCK" and direction == "INPUT":
+                        masters[name]["clocks"].add(pin)
                     pin = None
     return masters
 
@@ -153,6 +164,9 @@ def main():
         tie_nets = {net_of.get((name, pin)) for name, master in cells.items() if kind(master) in TIES
                     for pin in masters[master]["outputs"]}
         tie_nets.discard(None)
+        low_nets = {net_of.get((name, pin)) for name, master in cells.items() if kind(master) == "TIELOx1"
+                    for pin in masters[master]["outputs"]}
+        low_nets.discard(None)
         for name, master in cells.items():
             if kind(master) in TIES:
                 continue
@@ -165,6 +179,8 @@ def main():
             for pin in masters[master]["inputs"]:
                 if net_of.get((name, pin)) not in tie_nets:
                     problems.append(f"{name}/{pin} of a free spare is not tied in its module")
+                elif kind(master) in TIED_LOW and net_of.get((name, pin)) not in low_nets:
+                    problems.append(f"{name}/{pin} of a free {kind(master)} is not tied low")
         for net in tie_nets:
             for inst, pin in nets[net]:
                 if inst not in cells:
@@ -239,11 +255,92 @@ def main():
         if worst > DISTANCE_LIMIT_UM:
             problems.append(f"a logic cell at ({worst_at[0]:.1f}, {worst_at[1]:.1f}) is {worst:.1f} um from the nearest free {spare_type}")
 
+    # Trace each net back to a clock port through buffers, inverters and clock gates
+    driver_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN" and pin in CLOCKS:
+                driver_of[net] = (inst, pin)
+            elif inst in components and pin in masters[components[inst][0]]["outputs"]:
+                driver_of[net] = (inst, pin)
+    sources = {}
+
+    def clock_source(net, depth=0):
+        if net in sources:
+            return sources[net]
+        found = None
+        inst, pin = driver_of.get(net, (None, None))
+        if inst == "PIN":
+            found = (pin, False)
+        elif inst is not None and depth < 200:
+            master = components[inst][0]
+            inputs = masters[master]["inputs"]
+            if kind(master).startswith("ICG"):
+                upstream = clock_source(net_of.get((inst, "CLK")), depth + 1)
+                found = upstream and (upstream[0], True)
+            elif not masters[master]["clocks"] and len(inputs) == 1:
+                found = clock_source(net_of.get((inst, next(iter(inputs)))), depth + 1)
+        sources[net] = found
+        return found
+
+    # Sort the register clock leaves by clock, gated or not
+    leaf_points = {(clock, gated): [] for clock in CLOCKS for gated in (False, True)}
+    leaf_count = collections.Counter()
+    for net, pins in nets.items():
+        registers = [inst for inst, pin in pins if inst in components
+                     and pin in masters[components[inst][0]]["clocks"]
+                     and not kind(components[inst][0]).startswith("ICG")]
+        if not registers:
+            continue
+        found = clock_source(net)
+        if found is None:
+            inst = driver_of.get(net, (None, None))[0]
+            if inst not in spare_names:
+                problems.append(f"clock net {net} of {len(registers)} registers reaches no clock port "
+                                f"through buffers and gates")
+            continue
+        leaf_count[found] += 1
+        leaf_points[found].extend(centre(inst) for inst, pin in pins
+                                  if inst in components and components[inst][1] is not None)
+    print("spares: register clock leaves: " + ", ".join(
+        f"{clock} {leaf_count[(clock, False)]} ungated and {leaf_count[(clock, True)]} gated" for clock in CLOCKS))
+    for clock in CLOCKS:
+        if not leaf_count[(clock, False)] + leaf_count[(clock, True)]:
+            problems.append(f"no register of {clock} found")
+
+    # Measure each module's distance along the tracks to the nearest ungated leaf of each clock. A
+    # module is judged for a clock when a register of that clock stands within the limit of it.
+    def nearest(flops, points):
+        return min((abs(x - px) + abs(y - py) for x, y in flops for px, py in points), default=math.inf)
+    print("spares: distance from each module's spare flip-flops to the nearest pin of an ungated leaf, um")
+    print("spares:   module       " + "".join(f"{clock:>10s}" for clock in CLOCKS))
+    worst_leaf = {clock: (0.0, None) for clock in CLOCKS}
+    for key, cells in sorted(modules.items()):
+        module = f"spare_{key[0]}_{key[1]}"
+        flops = [centre(name) for name, master in cells.items() if kind(master) == "SDFHx1"]
+        if not flops:
+            continue
+        columns = ""
+        for clock in CLOCKS:
+            ungated = nearest(flops, leaf_points[(clock, False)])
+            served = min(ungated, nearest(flops, leaf_points[(clock, True)])) <= LEAF_LIMIT_UM
+            columns += f"{ungated:10.1f}" if served else f"{f'({ungated:.1f})':>10s}"
+            if served and ungated > worst_leaf[clock][0]:
+                worst_leaf[clock] = (ungated, module)
+            if served and ungated > LEAF_LIMIT_UM:
+                problems.append(f"module {module} is {ungated:.1f} um from the nearest ungated {clock} leaf")
+        print(f"spares:   {module:12s} {columns}")
+    print(f"spares: in parentheses, no register of the clock within {LEAF_LIMIT_UM:.1f} um, so not judged")
+    print("spares: farthest judged " + ", ".join(
+        f"{clock} {distance:.1f} um at {module}" for clock, (distance, module) in worst_leaf.items()))
+
     if problems:
         print(f"spares: FAIL {len(problems)} problems, such as {'; '.join(problems[:3])}")
         return 1
     print(f"spares: PASS {len(modules)} full modules, every logic cell within {worst_overall:.1f} um "
-          f"of a free spare of each type (limit {DISTANCE_LIMIT_UM:.1f} um)")
+          f"of a free spare of each type (limit {DISTANCE_LIMIT_UM:.1f} um), every module within "
+          f"{max(distance for distance, module in worst_leaf.values()):.1f} um of an ungated leaf of "
+          f"each clock it serves (limit {LEAF_LIMIT_UM:.1f} um)")
     return 0
 
 

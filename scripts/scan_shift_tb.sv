@@ -95,6 +95,17 @@ module scan_shift_tb;
   int compared = 0;
   int source;
   logic expected;
+  int clock_gates;
+  int gates_running = 0;
+  int gate_errors = 0;
+
+  // Report a clock gate that a shift edge found closed
+  function automatic void gate_closed(string path, logic test_enable, logic gated_clock);
+    gate_errors++;
+    if (gate_errors <= 10) begin
+      $display("scan_shift: %s closed at a shift edge: test enable %b, gated clock %b", path, test_enable, gated_clock);
+    end
+  endfunction
 
   // TRST goes low just after power-up and stays low: the TAP is off the chains
   initial begin
@@ -114,6 +125,10 @@ module scan_shift_tb;
       end
     end
     $display("scan_shift: %0d chains, the longest %0d flops", CHAINS, longest);
+    if (!$value$plusargs("clock_gates=%d", clock_gates)) begin
+      $error("scan_shift: FAIL no +clock_gates given");
+      $finish;
+    end
 
     // Fill every chain, then shift as much again while comparing
     for (int cycle = 0; cycle < 2 * longest + 32; cycle++) begin
@@ -142,12 +157,46 @@ module scan_shift_tb;
       end
     end
 
+    $display("scan_shift: %0d of %0d clock gates ran, %0d closed edges", gates_running, clock_gates, gate_errors);
     if (errors != 0 || compared == 0) begin
       $error("scan_shift: FAIL %0d of %0d shifted bits wrong", errors, compared);
+    end else if (gate_errors != 0 || gates_running != clock_gates) begin
+      $error("scan_shift: FAIL %0d closed gate edges, %0d of the netlist's %0d running clock gates watched",
+             gate_errors, gates_running, clock_gates);
     end else begin
-      $display("scan_shift: PASS %0d bits through %0d chains", compared, CHAINS);
+      $display("scan_shift: PASS %0d bits through %0d chains, %0d clock gates held open by their test enable",
+               compared, CHAINS, clock_gates);
     end
     $finish;
   end
 
 endmodule
+
+// Clock gate watch, bound into every clock gate. The gate's own enable is held low for the whole
+// run, so that the gate passes the shift clock only while its test enable holds it open, whatever
+// the shifted data would make of the enable. A gate closed in shift leaves its flops at X, which
+// every compare through them then shows. The scan length script counts the gates of the netlist,
+// so a gate of a cell that is not bound here fails the run too.
+module shift_gate_watch;
+  bit running = 1'b0;
+
+  // Force the cell model's own copy of the enable rather than the ENA pin, because a forced pin
+  // can take the net outside with it, and that net may also be a chain link
+  initial force ICGx1_ASAP7_75t_R.delayed_ENA = 1'b0;
+
+  // Check every shift edge after time 0, when a tied clock settles
+  always @(posedge ICGx1_ASAP7_75t_R.CLK) begin
+    if ($time > 0) begin
+      #1;
+      if (!running) begin
+        running = 1'b1;
+        scan_shift_tb.gates_running++;
+      end
+      if (ICGx1_ASAP7_75t_R.SE !== 1'b1 || ICGx1_ASAP7_75t_R.GCLK !== 1'b1) begin
+        scan_shift_tb.gate_closed($sformatf("%m"), ICGx1_ASAP7_75t_R.SE, ICGx1_ASAP7_75t_R.GCLK);
+      end
+    end
+  end
+endmodule
+
+bind ICGx1_ASAP7_75t_R shift_gate_watch u_shift_gate_watch ();
