@@ -106,6 +106,7 @@ module idmap #(
 
   // Core reset
   logic         core_rst_n;
+  logic         gate_rst_n;
 
   // BIST control
   logic         bist_hold;
@@ -229,7 +230,8 @@ module idmap #(
     .clk         (clk),
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (core_rst_n),
+    .gate_rst_n  (gate_rst_n)
   );
 
   // West request intake

@@ -3,7 +3,10 @@ module reset_synchronizer (
   input  logic clk,
   input  logic async_rst_n,
   input  logic scan_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  // The last stage ahead of the scan bypass, for the reset term of the clock gates' enables:
+  // no port reaches a gate's enable, in capture as in function
+  output logic gate_rst_n
 );
 
   logic stage1;
@@ -15,6 +18,8 @@ module reset_synchronizer (
     stage1 <= async_rst_n;
     stage2 <= stage1;
   end
+
+  assign gate_rst_n = stage2;
 
   // Bypass in scan mode so the tester controls reset directly
   // Kit cells keep this a plain AND-OR: synthesis would add a term that passes async_rst_n on
