@@ -5,6 +5,9 @@ source $flow_dir/setup.tcl
 load_design $results/2_global.odb
 set block [ord::get_db_block]
 
+# Start each gate's branch among its registers
+source $flow_dir/gate_place.tcl
+
 # Put a buffer between every port and its logic
 buffer_ports -inputs -outputs
 
