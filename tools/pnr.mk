@@ -11,7 +11,7 @@ LAYOUT_PICTURE := runs/$(GRADE)_placed.png
 ROUTED_PICTURE := runs/$(GRADE)_routed.png
 
 # Progress lines that the flow prints, shown after each stage
-FLOW_PROGRESS := ^(Outline|Macros|Pins|Scan|Spares|Clocks|Utilization|Flavours|Saved|worst slack|tns|.*setup skew|.*Number of violations =)
+FLOW_PROGRESS := ^(Outline|Macros|Pins|Scan|Spares|Gates|Clocks|Utilization|Flavours|Saved|worst slack|tns|.*setup skew|.*Number of violations =)
 
 # Run one stage, keep its log, and show its progress or the end of a failed log
 define run_stage
@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(CONSTRAINTS) $(TECH_LEF) $(CELL_LEFS) $(M
   $(SLOW_LIBS) $(MACRO_LIBS) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/grid.tcl tools/pnr.mk
 GLOBAL_INPUTS := $(BUILD)/stamps/floorplan.sha flow/global_place.tcl flow/scan_stitch.tcl
-PLACE_INPUTS := $(BUILD)/stamps/global.sha flow/place.tcl flow/spares.tcl
+PLACE_INPUTS := $(BUILD)/stamps/global.sha flow/place.tcl flow/gate_place.tcl flow/spares.tcl
 CTS_INPUTS := $(BUILD)/stamps/place.sha $(FAST_LIBS) flow/clock.tcl
 ROUTE_INPUTS := $(BUILD)/stamps/cts.sha flow/route.tcl
 GDS_INPUTS := $(BUILD)/stamps/route.sha flow/gds.py
