@@ -93,7 +93,7 @@ $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIB
 	@mkdir -p $(@D)
 	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@ $(CLOCK_PERIOD_PS)
 
-.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares model ci signoff signoff-run eco-signoff clean
+.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares hold-causes model ci signoff signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -132,6 +132,10 @@ check-spares:
 # is counted as it stands, and none is built here, so that a planted fault is not built over.
 check-slvt:
 	tclsh scripts/slvt_share.tcl $(FLOW_DIR)/6_final.v
+
+# Hold buffers of the routed layout by the pins they delay, outside CI
+hold-causes:
+	HOLD_DEF=$(FINAL_DEF) openroad -no_splash -threads 1 -exit scripts/hold_causes.tcl | grep '^hold_causes'
 
 # Protocol models, outside CI
 model:
