@@ -122,7 +122,9 @@ def main():
         print(f"power_groups: FAIL the flow's table lacks {len(missing)} and adds {len(extra)} of the sign-off's "
               f"{len(signoff_cells)} instances, such as {(missing + extra)[0]}")
         return 1
-    print(f"power_groups: {len(cells)} instances, {len(registers)} registers")
+    physical = sum(1 for row in cells.values() if row["liberty"] != "1")
+    print(f"power_groups: {len(cells)} instances, {physical} of them without power (fillers, taps), "
+          f"{len(registers)} registers")
 
     # Sum the flow's power by group
     flow = dict.fromkeys((key for key, _ in GROUPS), 0.0)
@@ -131,7 +133,7 @@ def main():
     clocked = set()
     for name, row in cells.items():
         group = group_of(row, hold_name, spare_name)
-        counts[group] += 1
+        counts[group] += row["liberty"] == "1"
         dynamic = row["internal_w"] + row["switching_w"]
         flow["leakage"] += row["leakage_w"]
         other = signoff_cells[name]
@@ -176,7 +178,7 @@ def main():
             lines.append(f"{'Registers together':28} {counts['registers']:9d} {registers_mw:9.3f} "
                          f"{100 * registers_mw / total / 1e3:6.1f} {signoff['registers'] * 1e3:12.3f}")
     difference = 100 * (total * 1e3 - signoff_mw) / signoff_mw
-    lines += [f"{'Sum':28} {len(cells):9d} {total * 1e3:9.3f} {100.0:6.1f} {sum(signoff.values()) * 1e3:12.3f}",
+    lines += [f"{'Sum':28} {len(cells) - physical:9d} {total * 1e3:9.3f} {100.0:6.1f} {sum(signoff.values()) * 1e3:12.3f}",
               f"{'Sign-off power_mw':28} {'':9} {signoff_mw:9.3f}",
               f"{'Difference':28} {'':9} {difference:+8.2f}%"]
     with open(options.table, "w") as table:
