@@ -162,9 +162,10 @@ grade-1g-%:
 # The whole sign-off on the final layout, and the project's own checks
 # The layout to GDS comes first, since the abstract check reads it. The hand-off views are built
 # and checked ahead of the sign-off command, which compares them with the committed ones. The
-# IR figures for the hand-off read its report, so they come after it.
+# IR figures for the hand-off read its report, so they come after it. The power groups come
+# before it too, because its fault check reads their tables.
 SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors \
-  handoff-views handoff-test check-handoff signoff-run handoff-ir
+  handoff-views handoff-test check-handoff power-groups signoff-run handoff-ir
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
 

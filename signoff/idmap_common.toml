@@ -202,6 +202,14 @@ command = "rm -f $build/handoff/idmap_scan_chains.txt && make -o $build/flow/sca
 says = "chain_description: FAIL"
 needs = ["$build/flow/scan_chains.txt", "$build/flow/6_final.v", "$build/flow/6_final.def"]
 
+# Power by group, read from the flow's tables and the sign-off power report as they stand
+[[fault]]
+name = "power_table_truncated"
+build = "tclsh tests/faults/power_table_truncated.tcl $build"
+command = "make power-table GRADE=$grade"
+says = "power_groups: FAIL"
+needs = ["$build/power/instances.tsv", "$build/power/registers.tsv", "$build/signoff/power/report.json", "$build/signoff/power/power/instances.tsv"]
+
 # Hand-off views: constraints, timing models and abstract
 [[fault]]
 name = "sdc_unmatched_port"
