@@ -77,11 +77,111 @@ in the flow's own power report at 800 MHz, against 23.8 mW for the baseline, wit
 tree builder (574 clock buffers against 300) and worst setup +59.2 ps after routing. That figure
 is the flow's, not the sign-off command's.
 
+Power by group
+--------------
+
+`make power-groups GRADE=...` splits the power of the routed baseline (commit ff2a849, built by
+`make route ir`) by group. The router's power report reads the final database, its parasitics and
+the workload dump of `make ir` over the steady window at the typical corner, and gives each cell's
+power. It then silences every register pin but the clock and reads each register again, which
+leaves the clock pin's own internal power. The sum is compared with `power_mw` of
+`signoff run signoff/GRADE.toml --only power -j 4 --out build/GRADE/signoff/power`, which the
+rule runs when the layout changes, and the rule fails beyond 2%. The leakage of every cell is its
+own group, so the other groups hold internal and switching power alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 800 MHz (mW)
+     - 800 MHz (%)
+     - 1 GHz (mW)
+     - 1 GHz (%)
+     - Lever
+   * - Clock tree cells and wires
+     - 3.905
+     - 16.4
+     - 4.814
+     - 16.2
+     - gates as branch points, smaller tree below them
+   * - Register clock pins
+     - 8.309
+     - 34.9
+     - 10.383
+     - 34.9
+     - clock gating of low-duty banks
+   * - Registers, other power
+     - 0.855
+     - 3.6
+     - 1.107
+     - 3.7
+     - wide beats loaded only when valid
+   * - Combinational logic
+     - 3.492
+     - 14.7
+     - 4.381
+     - 14.7
+     - selects held steady, sizing down after routing
+   * - Hold buffers
+     - 0.340
+     - 1.4
+     - 0.354
+     - 1.2
+     - hold repair by cause
+   * - Spares
+     - 0.000
+     - 0.0
+     - 0.000
+     - 0.0
+     - none, their inputs are tied
+   * - Register files
+     - 6.903
+     - 29.0
+     - 8.716
+     - 29.3
+     - none, fixed by the workload
+   * - Leakage, all cells
+     - 0.011
+     - 0.0
+     - 0.024
+     - 0.1
+     - none
+   * - Sum
+     - 23.815
+     - 100.0
+     - 29.779
+     - 100.0
+     -
+   * - Sign-off ``power_mw``
+     - 23.798
+     -
+     - 29.621
+     -
+     -
+
+The sums lie 0.07% and 0.53% above the sign-off figure. Note that the router's report takes the
+activity of an ungated clock net from the constraints (two edges a period), while the sign-off
+command takes every net from its own simulation. The gap is largest on the clock tree, which
+reads 3.800 and 4.659 mW when the sign-off command's own per-instance power is summed over the
+same cells, and the registers read 9.266 and 11.605 mW there. A gated clock net takes its
+activity from the dump in both, so the split stays valid once the gates are in.
+
+The clock reaches about 51% of the power at either grade: 34.9% in the registers' clock pins
+and about 16% in the tree that drives them. That is the lever of the next step. Since 74.5% of
+the registers sit in banks whose entries load in fewer than 5% of the cycles, gating those banks
+can take up to about 6.2 mW of the 8.3 mW of clock pins at 800 MHz (7.7 of 10.4 mW at 1 GHz),
+less the gates' own power. The target needs 3.7 and 4.0 mW. The register files take 29% and
+have no lever here. The data path (registers' other power and combinational logic, 18% together)
+and the hold buffers (1.2 to 1.4%) follow, and leakage is below 0.1%.
+
+With the fault ``power_table_truncated`` planted, which cuts the instance table in half, `make
+power-table` ends with ``power_groups: FAIL build/idmap/power/instances.tsv line 37356 has 2
+fields, not 9``. This was seen in a copy of the project with the 800 MHz tables, not yet through
+the sign-off command's fault check.
+
 What is open
 ------------
 
-- Power by group (clock tree, register clock pins, registers' other power, combinational
-  logic, hold buffers, spares, register files, leakage) is not yet reported for either grade.
 - The remaining units are not gated, and the gates' own checks, the RTL equivalence with the
   gates taken as wires, the clock tree with the gates as branch points, the gating checks,
   hold by cause and sizing recovery are not done.
