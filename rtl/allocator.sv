@@ -4,6 +4,8 @@ module allocator #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       gate_rst_n,
+  input  logic       scan_en,
 
   // Command at the allocation stage
   input  logic       cmd_valid,
@@ -67,6 +69,8 @@ module allocator #(
   logic       write_available;
   logic [6:0] read_slot;
   logic [6:0] write_slot;
+  logic       read_request;
+  logic       write_request;
   logic       read_grant;
   logic       write_grant;
   logic       fire;
@@ -83,6 +87,10 @@ module allocator #(
       limit <= slot_limit;
     end
   end
+
+  // Split the registered command by kind for the clock gates' enables
+  assign read_request  = cmd_valid && !cmd_write;
+  assign write_request = cmd_valid && cmd_write;
 
   // Grant the command when its pool, its address queue, the slot store and the device
   // order all allow it
@@ -101,9 +109,12 @@ module allocator #(
   ) u_read_pool (
     .clk        (clk),
     .rst_n      (rst_n),
+    .gate_rst_n (gate_rst_n),
+    .scan_en    (scan_en),
     .limit      (limit),
     .available  (read_available),
     .slot       (read_slot),
+    .request    (read_request),
     .take       (read_fire),
     .free_valid (read_free_valid),
     .free_slot  (read_free_slot),
@@ -115,9 +126,12 @@ module allocator #(
   ) u_write_pool (
     .clk        (clk),
     .rst_n      (rst_n),
+    .gate_rst_n (gate_rst_n),
+    .scan_en    (scan_en),
     .limit      (limit),
     .available  (write_available),
     .slot       (write_slot),
+    .request    (write_request),
     .take       (write_fire),
     .free_valid (write_free_valid),
     .free_slot  (write_free_slot),
@@ -128,37 +142,43 @@ module allocator #(
   id_lists #(
     .SLOTS (SLOTS)
   ) u_read_lists (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .append_valid  (read_fire),
-    .append_id     (cmd_id),
-    .append_slot   (read_slot),
-    .pop_valid     (read_pop_valid),
-    .pop_id        (read_pop_id),
-    .pop_slot      (read_pop_slot),
-    .pending_valid (ar_pending_valid),
-    .pending_slot  (ar_pending_slot),
-    .lookup_id     (read_lookup_id),
-    .lookup_slot   (read_lookup_slot),
-    .lookup_ok     (read_lookup_ok)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .gate_rst_n     (gate_rst_n),
+    .scan_en        (scan_en),
+    .append_request (read_request),
+    .append_valid   (read_fire),
+    .append_id      (cmd_id),
+    .append_slot    (read_slot),
+    .pop_valid      (read_pop_valid),
+    .pop_id         (read_pop_id),
+    .pop_slot       (read_pop_slot),
+    .pending_valid  (ar_pending_valid),
+    .pending_slot   (ar_pending_slot),
+    .lookup_id      (read_lookup_id),
+    .lookup_slot    (read_lookup_slot),
+    .lookup_ok      (read_lookup_ok)
   );
 
   id_lists #(
     .SLOTS (SLOTS)
   ) u_write_lists (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .append_valid  (write_fire),
-    .append_id     (cmd_id),
-    .append_slot   (write_slot),
-    .pop_valid     (write_pop_valid),
-    .pop_id        (write_pop_id),
-    .pop_slot      (write_pop_slot),
-    .pending_valid (aw_pending_valid),
-    .pending_slot  (aw_pending_slot),
-    .lookup_id     (write_lookup_id),
-    .lookup_slot   (write_lookup_slot),
-    .lookup_ok     (write_lookup_ok)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .gate_rst_n     (gate_rst_n),
+    .scan_en        (scan_en),
+    .append_request (write_request),
+    .append_valid   (write_fire),
+    .append_id      (cmd_id),
+    .append_slot    (write_slot),
+    .pop_valid      (write_pop_valid),
+    .pop_id         (write_pop_id),
+    .pop_slot       (write_pop_slot),
+    .pending_valid  (aw_pending_valid),
+    .pending_slot   (aw_pending_slot),
+    .lookup_id      (write_lookup_id),
+    .lookup_slot    (write_lookup_slot),
+    .lookup_ok      (write_lookup_ok)
   );
 
   // Count commands by kind

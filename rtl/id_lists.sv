@@ -4,6 +4,11 @@ module id_lists #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       gate_rst_n,
+  input  logic       scan_en,
+
+  // Command of this list's kind at the allocation stage, granted or not
+  input  logic       append_request,
 
   // Append of a newly allocated slot
   input  logic       append_valid,
@@ -25,7 +30,9 @@ module id_lists #(
   output logic       lookup_ok
 );
 
-  localparam int IDS = 64;
+  localparam int IDS         = 64;
+  localparam int ID_GROUP    = 4;
+  localparam int LINK_GROUP  = 8;
 
   logic [6:0] head     [IDS];
   logic [6:0] tail     [IDS];
@@ -48,38 +55,88 @@ module id_lists #(
   // Start the list afresh when it is empty or its only entry leaves in this cycle
   assign append_fresh = !nonempty[append_id] || (pop_valid && pop_id == append_id && pop_last);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < IDS; i++) begin
-        nonempty[i] <= 1'b0;
+  // Per-ID state, four IDs a gate. The gates open on the registered command and pop rather
+  // than on the grant, which is too deep a cone for a gate's setup.
+  for (genvar group = 0; group < IDS / ID_GROUP; group++) begin : id_group
+    logic state_enable;
+    logic state_clk;
+
+    assign state_enable = (append_request && append_id[5:2] == 4'(group))
+                       || (pop_valid && pop_id[5:2] == 4'(group))
+                       || !gate_rst_n;
+
+    clock_gate u_gate_state (
+      .clk         (clk),
+      .enable      (state_enable),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    for (genvar member = 0; member < ID_GROUP; member++) begin : id_entry
+      localparam logic [5:0] ID = 6'(group * ID_GROUP + member);
+
+      logic [6:0] entry_head;
+      logic [6:0] entry_tail;
+      logic       entry_nonempty;
+
+      always_ff @(posedge state_clk) begin
+        if (!rst_n) begin
+          entry_nonempty <= 1'b0;
+        end else begin
+          if (pop_valid && pop_last && pop_id == ID) begin
+            entry_nonempty <= 1'b0;
+          end
+          if (append_valid && append_id == ID) begin
+            entry_nonempty <= 1'b1;
+          end
+        end
       end
-    end else begin
-      if (pop_valid && pop_last) begin
-        nonempty[pop_id] <= 1'b0;
+
+      always_ff @(posedge state_clk) begin
+        if (pop_valid && !pop_last && pop_id == ID) begin
+          entry_head <= pop_successor;
+        end
+        if (append_valid && append_fresh && append_id == ID) begin
+          entry_head <= append_slot;
+        end
+        if (append_valid && append_id == ID) begin
+          entry_tail <= append_slot;
+        end
       end
-      if (append_valid) begin
-        nonempty[append_id] <= 1'b1;
-      end
+
+      assign head[ID]     = entry_head;
+      assign tail[ID]     = entry_tail;
+      assign nonempty[ID] = entry_nonempty;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_valid && !pop_last) begin
-      head[pop_id] <= pop_successor;
-    end
-    if (append_valid && append_fresh) begin
-      head[append_id] <= append_slot;
-    end
-    if (append_valid) begin
-      tail[append_id] <= append_slot;
-    end
-  end
+  // Link the new slot behind the tail, eight links a gate. The popped last entry may still be
+  // linked, since it belongs to no list once popped.
+  for (genvar group = 0; group < SLOTS / LINK_GROUP; group++) begin : link_group
+    logic link_enable;
+    logic link_clk;
 
-  // Link the new slot behind the tail. The popped last entry may still be linked, since
-  // it belongs to no list once popped.
-  always_ff @(posedge clk) begin
-    if (append_valid && nonempty[append_id]) begin
-      next[tail[append_id]] <= append_slot;
+    assign link_enable = (append_request && tail[append_id][6:3] == 4'(group)) || !gate_rst_n;
+
+    clock_gate u_gate_link (
+      .clk         (clk),
+      .enable      (link_enable),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    for (genvar member = 0; member < LINK_GROUP; member++) begin : link_entry
+      localparam logic [6:0] SLOT = 7'(group * LINK_GROUP + member);
+
+      logic [6:0] entry_next;
+
+      always_ff @(posedge link_clk) begin
+        if (append_valid && nonempty[append_id] && tail[append_id] == SLOT) begin
+          entry_next <= append_slot;
+        end
+      end
+
+      assign next[SLOT] = entry_next;
     end
   end
 
@@ -108,5 +165,9 @@ module id_lists #(
   // Check that a pop always names the head of a listed ID
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop_valid |-> (nonempty[pop_id] && head[pop_id] == pop_slot));
+
+  // Check that every append comes from a command that opened the gates
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    append_valid |-> append_request);
 
 endmodule

@@ -273,6 +273,8 @@ module idmap #(
   ) u_allocator (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .gate_rst_n         (gate_rst_n),
+    .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
     .cmd_write          (cmd_write),
     .cmd_device         (cmd_device),

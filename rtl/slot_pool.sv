@@ -4,10 +4,13 @@ module slot_pool #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       gate_rst_n,
+  input  logic       scan_en,
 
   input  logic [7:0] limit,
   output logic       available,
   output logic [6:0] slot,
+  input  logic       request,
   input  logic       take,
 
   input  logic       free_valid,
@@ -16,12 +19,18 @@ module slot_pool #(
   output logic [7:0] in_use
 );
 
-  logic [SLOTS-1:0] free_map;
-  logic [SLOTS-1:0] first_free;
-  logic [SLOTS-1:0] lower_free;
-  logic [6:0]       first_index;
-  logic             prefetched;
-  logic             refill;
+  localparam int GROUP  = 16;
+  localparam int GROUPS = SLOTS / GROUP;
+
+  logic [SLOTS-1:0]  free_map;
+  logic [SLOTS-1:0]  first_free;
+  logic [SLOTS-1:0]  lower_free;
+  logic [6:0]        first_index;
+  logic              prefetched;
+  logic              refill;
+  logic              refill_request;
+  logic [GROUPS-1:0] group_free;
+  logic [GROUPS-1:0] group_first;
 
   // Find the lowest free slot of the registered map. The OR of all lower bits is built by
   // doubling spans, so its depth grows with log2(SLOTS) and not with SLOTS.
@@ -60,18 +69,61 @@ module slot_pool #(
     end
   end
 
-  // Clear the prefetched slot from the map and return freed slots to it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_map <= '1;
-    end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (free_valid && free_slot == 7'(i)) begin
-          free_map[i] <= 1'b1;
-        end else if (refill && first_free[i]) begin
-          free_map[i] <= 1'b0;
+  // Find the group of sixteen slots that holds the lowest free slot
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_free[group] = (free_map[group * GROUP +: GROUP] != '0);
+    end
+  end
+
+  always_comb begin
+    group_first = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (group_free[group]) begin
+        group_first = GROUPS'(1) << group;
+      end
+    end
+  end
+
+  // Open a group of the map on a freed slot in it, or on a refill that may take its lowest
+  // free slot. The refill term uses the registered command instead of the grant, which is
+  // too deep a cone for a gate's setup.
+  assign refill_request = request || !prefetched;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : map_group
+    logic map_enable;
+    logic map_clk;
+
+    assign map_enable = (free_valid && free_slot[6:4] == 3'(group))
+                     || (refill_request && group_first[group])
+                     || !gate_rst_n;
+
+    clock_gate u_gate_map (
+      .clk         (clk),
+      .enable      (map_enable),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    // Clear the prefetched slot from the map and return freed slots to it
+    for (genvar member = 0; member < GROUP; member++) begin : map_entry
+      localparam int SLOT = group * GROUP + member;
+
+      logic entry_free;
+
+      always_ff @(posedge map_clk) begin
+        if (!rst_n) begin
+          entry_free <= 1'b1;
+        end else begin
+          if (free_valid && free_slot == 7'(SLOT)) begin
+            entry_free <= 1'b1;
+          end else if (refill && first_free[SLOT]) begin
+            entry_free <= 1'b0;
+          end
         end
       end
+
+      assign free_map[SLOT] = entry_free;
     end
   end
 
@@ -85,6 +137,10 @@ module slot_pool #(
   end
 
   assign available = prefetched && (in_use < limit);
+
+  // Check that every take comes from a request that opened the gates
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    take |-> request);
 
   // Check that no slot is freed twice
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
