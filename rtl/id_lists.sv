@@ -30,9 +30,9 @@ module id_lists #(
   output logic       lookup_ok
 );
 
-  localparam int IDS         = 64;
-  localparam int ID_GROUP    = 4;
-  localparam int LINK_GROUP  = 8;
+  localparam int IDS        = 64;
+  localparam int ID_GROUP   = 4;
+  localparam int LINK_GROUP = 8;
 
   logic [6:0] head     [IDS];
   logic [6:0] tail     [IDS];
@@ -55,8 +55,9 @@ module id_lists #(
   // Start the list afresh when it is empty or its only entry leaves in this cycle
   assign append_fresh = !nonempty[append_id] || (pop_valid && pop_id == append_id && pop_last);
 
-  // Per-ID state, four IDs a gate. The gates open on the registered command and pop rather
-  // than on the grant, which is too deep a cone for a gate's setup.
+  // Clock the per-ID state through one gate for every four IDs. The gates open on the
+  // registered command and the pop, not on the grant, because the grant's cone is too deep for
+  // a gate's setup.
   for (genvar group = 0; group < IDS / ID_GROUP; group++) begin : id_group
     logic state_enable;
     logic state_clk;
@@ -110,8 +111,8 @@ module id_lists #(
     end
   end
 
-  // Link the new slot behind the tail, eight links a gate. The popped last entry may still be
-  // linked, since it belongs to no list once popped.
+  // Link the new slot behind the tail, through one gate for every eight links. The popped last
+  // entry may still be linked, since it belongs to no list once popped.
   for (genvar group = 0; group < SLOTS / LINK_GROUP; group++) begin : link_group
     logic link_enable;
     logic link_clk;

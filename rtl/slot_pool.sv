@@ -85,9 +85,9 @@ module slot_pool #(
     end
   end
 
-  // Open a group of the map on a freed slot in it, or on a refill that may take its lowest
-  // free slot. The refill term uses the registered command instead of the grant, which is
-  // too deep a cone for a gate's setup.
+  // Clock the map through one gate for every sixteen slots, opened by a freed slot in the group
+  // or by a refill that may take its lowest free slot. The refill term uses the registered
+  // command, not the grant, because the grant's cone is too deep for a gate's setup.
   assign refill_request = request || !prefetched;
 
   for (genvar group = 0; group < GROUPS; group++) begin : map_group
