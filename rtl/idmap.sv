@@ -381,6 +381,7 @@ module idmap #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .in_valid       (stage_beat_valid),
     .in_data        (stage_beat_data),
     .in_strb        (stage_beat_strb),

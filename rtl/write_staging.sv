@@ -3,6 +3,7 @@ module write_staging (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
+  input  logic         scan_en,
 
   // Beats from the west register
   input  logic         in_valid,
@@ -35,15 +36,17 @@ module write_staging (
 );
 
   localparam int WORDS = 64;
+  localparam int GROUPS = WORDS / 4;
 
-  logic [5:0]  write_pointer;
-  logic [5:0]  read_pointer;
-  logic [5:0]  read_pointer_last;
-  logic [6:0]  count;
-  logic [6:0]  released;
-  logic        read_enable;
-  logic [15:0] strobe_store [WORDS];
-  logic        last_store   [WORDS];
+  logic [5:0]        write_pointer;
+  logic [5:0]        read_pointer;
+  logic [5:0]        read_pointer_last;
+  logic [6:0]        count;
+  logic [6:0]        released;
+  logic              read_enable;
+  logic [15:0]       strobe_store [WORDS];
+  logic              last_store   [WORDS];
+  logic [GROUPS-1:0] strobe_clk;
 
   // Read a word only once its write holds a slot, and only when the W queue can hold it
   // with the one already in flight
@@ -70,11 +73,23 @@ module write_staging (
     end
   end
 
+  // Clock each group of four words only while the write pointer is in it
+  for (genvar g = 0; g < GROUPS; g++) begin : g_strobe_gate
+    clock_gate u_gate_strobe (
+      .clk         (clk),
+      .enable      (in_valid && write_pointer[5:2] == 4'(g)),
+      .test_enable (scan_en),
+      .gated_clk   (strobe_clk[g])
+    );
+  end
+
   // Keep strobes and the last flag in flops beside the data macros
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      strobe_store[write_pointer] <= in_strb;
-      last_store[write_pointer]   <= in_last;
+  for (genvar w = 0; w < WORDS; w++) begin : g_strobe_word
+    always_ff @(posedge strobe_clk[w / 4]) begin
+      if (in_valid && write_pointer == 6'(w)) begin
+        strobe_store[w] <= in_strb;
+        last_store[w]   <= in_last;
+      end
     end
   end
 
