@@ -4,8 +4,12 @@ module drain #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_rst_n,
+  input  logic         scan_en,
 
-  // Read slots in issue order, appended at allocation
+  // Read slots in issue order, appended at allocation. The request is registered and covers
+  // every append, for the clock gates.
+  input  logic         append_request,
   input  logic         append_valid,
   input  logic [6:0]   append_slot,
   input  logic [2:0]   append_core,
@@ -42,6 +46,7 @@ module drain #(
 );
 
   localparam int CORES = 8;
+  localparam int SLOT_GROUPS = SLOTS / 8;
 
   // Core lists
   logic [6:0]       core_head     [CORES];
@@ -74,6 +79,13 @@ module drain #(
   logic [6:0]       line_slot;
   logic [2:0]       line_core;
   logic             sent_valid;
+
+  // Gated clocks of each core's list ends and of each group of eight slots
+  logic [CORES-1:0]       core_request;
+  logic [CORES-1:0]       core_clk;
+  logic [6:0]             append_tail;
+  logic [SLOT_GROUPS-1:0] slot_request;
+  logic [SLOT_GROUPS-1:0] slot_clk;
 
   // Round-robin pick
   logic [CORES-1:0] priority_mask;
@@ -226,51 +238,93 @@ module drain #(
     end
   end
 
+  // Open a core's gate for an append request, a pop or a due check on that core
+  for (genvar c = 0; c < CORES; c++) begin : g_core_gate
+    assign core_request[c] = (append_request && append_core == 3'(c))
+                          || (pop_valid && line_core == 3'(c))
+                          || (refresh_valid && refresh_core == 3'(c));
+
+    clock_gate u_gate_core (
+      .clk         (clk),
+      .enable      (core_request[c]),
+      .test_enable (scan_en),
+      .gated_clk   (core_clk[c])
+    );
+  end
+
+  // Open a slot group's gate for an append request on a slot or a tail in it, a completed
+  // line, a freed slot, or the reset. The tail is taken without the core's nonempty flag, which
+  // only widens the enable.
+  assign append_tail = core_tail[append_core];
+
+  for (genvar g = 0; g < SLOT_GROUPS; g++) begin : g_slot_gate
+    assign slot_request[g] = !gate_rst_n
+                          || (append_request && append_slot[6:3] == 4'(g))
+                          || (append_request && append_tail[6:3] == 4'(g))
+                          || (line_done && done_slot[6:3] == 4'(g))
+                          || (free_valid && free_slot[6:3] == 4'(g));
+
+    clock_gate u_gate_slots (
+      .clk         (clk),
+      .enable      (slot_request[g]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[g])
+    );
+  end
+
   // Keep the kind of each core's head, so a pick knows the line length at once
-  always_ff @(posedge clk) begin
-    if (refresh_valid) begin
-      core_device[refresh_core] <= line_device[refresh_head];
-    end
-    if (append_valid && append_fresh) begin
-      core_device[append_core] <= append_device;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop_valid && !pop_last) begin
-      core_head[line_core] <= pop_successor;
-    end
-    if (append_valid && append_fresh) begin
-      core_head[append_core] <= append_slot;
-    end
-    if (append_valid) begin
-      core_tail[append_core] <= append_slot;
-    end
-    if (append_valid && core_nonempty[append_core]) begin
-      core_next[core_tail[append_core]] <= append_slot;
-    end
-  end
-
-  // Track each slot's line: kind at allocation, complete and error at its last beat
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      complete <= '0;
-    end else begin
-      if (free_valid) begin
-        complete[free_slot] <= 1'b0;
+  for (genvar c = 0; c < CORES; c++) begin : g_core
+    always_ff @(posedge core_clk[c]) begin
+      if (refresh_valid && refresh_core == 3'(c)) begin
+        core_device[c] <= line_device[refresh_head];
       end
-      if (line_done) begin
-        complete[done_slot] <= 1'b1;
+      if (append_valid && append_fresh && append_core == 3'(c)) begin
+        core_device[c] <= append_device;
+      end
+    end
+
+    always_ff @(posedge core_clk[c]) begin
+      if (pop_valid && !pop_last && line_core == 3'(c)) begin
+        core_head[c] <= pop_successor;
+      end
+      if (append_valid && append_fresh && append_core == 3'(c)) begin
+        core_head[c] <= append_slot;
+      end
+      if (append_valid && append_core == 3'(c)) begin
+        core_tail[c] <= append_slot;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_done) begin
-      line_error[done_slot] <= done_error;
+  // Link each slot to its successor, and track its line: kind at allocation, complete and
+  // error at its last beat
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    always_ff @(posedge slot_clk[s / 8]) begin
+      if (append_valid && core_nonempty[append_core] && core_tail[append_core] == 7'(s)) begin
+        core_next[s] <= append_slot;
+      end
     end
-    if (append_valid) begin
-      line_device[append_slot] <= append_device;
+
+    always_ff @(posedge slot_clk[s / 8]) begin
+      if (!rst_n) begin
+        complete[s] <= 1'b0;
+      end else begin
+        if (free_valid && free_slot == 7'(s)) begin
+          complete[s] <= 1'b0;
+        end
+        if (line_done && done_slot == 7'(s)) begin
+          complete[s] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge slot_clk[s / 8]) begin
+      if (line_done && done_slot == 7'(s)) begin
+        line_error[s] <= done_error;
+      end
+      if (append_valid && append_slot == 7'(s)) begin
+        line_device[s] <= append_device;
+      end
     end
   end
 

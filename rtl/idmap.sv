@@ -464,6 +464,9 @@ module idmap #(
   ) u_drain (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .gate_rst_n     (gate_rst_n),
+    .scan_en        (scan_en),
+    .append_request (cmd_valid && !cmd_write),
     .append_valid   (read_fire),
     .append_slot    (fire_slot),
     .append_core    (cmd_core),
