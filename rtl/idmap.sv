@@ -496,6 +496,7 @@ module idmap #(
   write_response u_write_response (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .bist_active      (bist_active),
     .axi_bvalid       (axi_bvalid),
     .axi_bready       (axi_bready),
@@ -529,6 +530,8 @@ module idmap #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .wr_request     (cmd_valid),
     .wr_valid       (read_fire || write_fire),
     .wr_slot        (fire_slot),
     .wr_high        (write_fire),

@@ -3,8 +3,11 @@ module slot_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
 
-  // Records written at allocation, read records low and write records high
+  // Records written at allocation, read records low and write records high. The request is
+  // registered and covers every write, for the clock gates.
+  input  logic        wr_request,
   input  logic        wr_valid,
   input  logic [6:0]  wr_slot,
   input  logic        wr_high,
@@ -41,6 +44,7 @@ module slot_store (
   logic [1:0]  count;
   logic        write_now;
   logic        collision;
+  logic [1:0]  pending_clk;
 
   logic        rd_en;
   logic [6:0]  rd_addr;
@@ -72,11 +76,21 @@ module slot_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      pending_slot[tail]   <= wr_slot;
-      pending_high[tail]   <= wr_high;
-      pending_record[tail] <= wr_record;
+  // Clock each pending entry only while a request may write it
+  for (genvar t = 0; t < 2; t++) begin : g_pending
+    clock_gate u_gate_pending (
+      .clk         (clk),
+      .enable      (wr_request && tail == 1'(t)),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk[t])
+    );
+
+    always_ff @(posedge pending_clk[t]) begin
+      if (wr_valid && tail == 1'(t)) begin
+        pending_slot[t]   <= wr_slot;
+        pending_high[t]   <= wr_high;
+        pending_record[t] <= wr_record;
+      end
     end
   end
 

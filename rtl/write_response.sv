@@ -2,6 +2,7 @@
 module write_response (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_active,
 
   // AXI4 write response
@@ -64,6 +65,10 @@ module write_response (
   logic       write_error;
   logic       write_stray;
 
+  // Gated clocks of the matched response and of the acknowledgement
+  logic       match_clk;
+  logic       acknowledge_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
@@ -110,7 +115,14 @@ module write_response (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_match (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
     if (b_valid) begin
       pop_id   <= b_id;
       pop_slot <= lookup_slot;
@@ -137,7 +149,7 @@ module write_response (
   end
 
   // Write the tail entry for every response; only a match moves the tail past it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge match_clk) begin
     if (b_valid) begin
       ack_slot[tail]  <= lookup_slot;
       ack_error[tail] <= b_error;
@@ -158,7 +170,16 @@ module write_response (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the gate while a response waits or its acknowledgement is sent, which covers every
+  // read of the queue without the drain's pick in the enable
+  clock_gate u_gate_acknowledge (
+    .clk         (clk),
+    .enable      ((count != 2'd0) || free_valid),
+    .test_enable (scan_en),
+    .gated_clk   (acknowledge_clk)
+  );
+
+  always_ff @(posedge acknowledge_clk) begin
     if (ack_read) begin
       free_slot    <= ack_slot[head];
       staged_error <= ack_error[head];
