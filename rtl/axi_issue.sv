@@ -2,8 +2,10 @@
 module axi_issue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
-  // Allocated commands
+  // Allocated commands, and a command waiting for its grant
+  input  logic         cmd_valid,
   input  logic         read_fire,
   input  logic         write_fire,
   input  logic [5:0]   fire_id,
@@ -84,6 +86,9 @@ module axi_issue (
   logic [6:0]               ar_accepted_slot;
   logic                     aw_accepted;
   logic [6:0]               aw_accepted_slot;
+  logic                     issue_clk;
+  logic                     ar_accepted_clk;
+  logic                     aw_accepted_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,7 +100,16 @@ module axi_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the issue register on the waiting command, because the grant is too deep for a
+  // gate's enable
+  clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (cmd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (read_fire || write_fire) begin
       issue_id     <= fire_id;
       issue_addr   <= fire_addr;
@@ -117,6 +131,7 @@ module axi_issue (
   ) u_ar_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (issue_read),
     .in_data     (issue_entry),
     .out_valid   (axi_arvalid),
@@ -142,6 +157,7 @@ module axi_issue (
   ) u_aw_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (issue_write),
     .in_data     (issue_entry),
     .out_valid   (axi_awvalid),
@@ -161,12 +177,14 @@ module axi_issue (
   assign axi_awcache = {2'b00, aw_line, aw_line};
   assign axi_awprot  = 3'b000;
 
-  // Write data channel
+  // Write data channel, its output register ungated since it loads on almost every beat
   output_queue #(
-    .WIDTH (BEAT_WIDTH)
+    .WIDTH        (BEAT_WIDTH),
+    .GATED_OUTPUT (1'b0)
   ) u_w_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (beat_valid),
     .in_data     ({beat_data, beat_strb, beat_last}),
     .out_valid   (axi_wvalid),
@@ -189,10 +207,28 @@ module axi_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate each accepted slot on its valid alone, since the ready is an east port
+  clock_gate u_gate_ar_accepted (
+    .clk         (clk),
+    .enable      (axi_arvalid),
+    .test_enable (scan_en),
+    .gated_clk   (ar_accepted_clk)
+  );
+
+  clock_gate u_gate_aw_accepted (
+    .clk         (clk),
+    .enable      (axi_awvalid),
+    .test_enable (scan_en),
+    .gated_clk   (aw_accepted_clk)
+  );
+
+  always_ff @(posedge ar_accepted_clk) begin
     if (axi_arvalid && axi_arready) begin
       ar_accepted_slot <= ar_entry[6:0];
     end
+  end
+
+  always_ff @(posedge aw_accepted_clk) begin
     if (axi_awvalid && axi_awready) begin
       aw_accepted_slot <= aw_entry[6:0];
     end

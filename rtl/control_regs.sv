@@ -6,6 +6,8 @@ module control_regs #(
   input  logic        fab_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_rst_n,
+  input  logic        scan_en,
 
   // AHB-Lite slave on fab_clk
   input  logic        ahb_hsel,
@@ -93,10 +95,15 @@ module control_regs #(
   logic        limit_done;
   logic        limit_request_core;
   logic        limit_capture;
+  logic        read_capture_clk;
+  logic        limit_enable;
+  logic        limit_capture_clk;
 
   // Core counters
   logic [5:0]  events;
   logic [31:0] counter [6];
+  logic        counter_enable [6];
+  logic        counter_clk    [6];
 
   logic        unused_inputs;
 
@@ -333,7 +340,14 @@ module control_regs #(
   end
 
   // Mark a value sampled during a core reset, so the fabric answers it with an error
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_read_capture (
+    .clk         (clk),
+    .enable      (read_capture),
+    .test_enable (scan_en),
+    .gated_clk   (read_capture_clk)
+  );
+
+  always_ff @(posedge read_capture_clk) begin
     if (read_capture) begin
       read_data <= core_value;
       read_in_reset <= !rst_n;
@@ -353,7 +367,16 @@ module control_regs #(
 
   assign limit_capture = limit_request_core && !limit_acknowledge;
 
-  always_ff @(posedge clk) begin
+  assign limit_enable = limit_capture || !gate_rst_n;
+
+  clock_gate u_gate_limit_capture (
+    .clk         (clk),
+    .enable      (limit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (limit_capture_clk)
+  );
+
+  always_ff @(posedge limit_capture_clk) begin
     if (!rst_n) begin
       slot_limit <= LIMIT_RESET;
       limit_needed <= 1'b1;
@@ -372,17 +395,22 @@ module control_regs #(
     end
   end
 
-  // Count events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 6; index++) begin
+  // Count events, each counter on its own gate
+  for (genvar index = 0; index < 6; index++) begin : g_counter
+    assign counter_enable[index] = events[index] || !gate_rst_n;
+
+    clock_gate u_gate_counter (
+      .clk         (clk),
+      .enable      (counter_enable[index]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk[index])
+    );
+
+    always_ff @(posedge counter_clk[index]) begin
+      if (!rst_n) begin
         counter[index] <= 32'd0;
-      end
-    end else begin
-      for (int index = 0; index < 6; index++) begin
-        if (events[index]) begin
-          counter[index] <= counter[index] + 32'd1;
-        end
+      end else if (events[index]) begin
+        counter[index] <= counter[index] + 32'd1;
       end
     end
   end

@@ -4,6 +4,8 @@ module device_order #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic gate_rst_n,
+  input  logic scan_en,
 
   // Device accesses allocated in the last cycle, and answered
   input  logic read_allocated,
@@ -19,9 +21,21 @@ module device_order #(
 
   logic [COUNT_BITS-1:0] reads_outstanding;
   logic [COUNT_BITS-1:0] writes_outstanding;
+  logic                  count_enable;
+  logic                  count_clk;
+
+  // Gate the counts on a device event or reset
+  assign count_enable = read_allocated || write_allocated || read_done || write_done || !gate_rst_n;
+
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
 
   // Count device accesses from allocation to their response
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       reads_outstanding  <= '0;
       writes_outstanding <= '0;

@@ -238,6 +238,7 @@ module idmap #(
   request_intake u_request_intake (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .hold          (bist_hold || bist_active),
     .l2_req_valid  (l2_req_valid),
     .l2_req_ready  (l2_req_ready),
@@ -321,6 +322,8 @@ module idmap #(
   ) u_device_order (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .gate_rst_n      (gate_rst_n),
+    .scan_en         (scan_en),
     .read_allocated  (event_device_read),
     .write_allocated (event_device_write),
     .read_done       (read_device_done),
@@ -333,6 +336,8 @@ module idmap #(
   axi_issue u_axi_issue (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .cmd_valid        (cmd_valid),
     .read_fire        (read_fire),
     .write_fire       (write_fire),
     .fire_id          (cmd_id),
@@ -408,6 +413,8 @@ module idmap #(
   read_response u_read_response (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .gate_rst_n   (gate_rst_n),
+    .scan_en      (scan_en),
     .bist_active  (bist_active),
     .axi_rvalid   (axi_rvalid),
     .axi_rready   (axi_rready),
@@ -556,6 +563,8 @@ module idmap #(
     .fab_rst_n          (fab_rst_n),
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .gate_rst_n         (gate_rst_n),
+    .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
@@ -598,6 +607,8 @@ module idmap #(
   mbist u_mbist (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
+    .gate_rst_n               (gate_rst_n),
+    .scan_en                  (scan_en),
     .scan_mode                (scan_mode),
     .tap_logic_reset          (tap_logic_reset),
     .tap_reset_acknowledge    (tap_reset_acknowledge),

@@ -2,6 +2,8 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_rst_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
 
   // TAP side, crossed here
@@ -84,6 +86,16 @@ module mbist (
   logic        step_value;
   logic [1:0]  finish_count;
 
+  // Clock gates
+  logic        status_clk;
+  logic        fail_enable;
+  logic        fail_clk;
+  logic        counters_clear;
+  logic        read_stage_clear;
+  logic        write_stage_clear;
+  logic        sequencer_enable;
+  logic        sequencer_clk;
+
   // Cross the TAP's start request and Test-Logic-Reset flag
   bit_synchronizer u_start_request_sync (
     .clk      (clk),
@@ -121,27 +133,70 @@ module mbist (
     mbist_status_acknowledge <= status_request_core;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_request_core != mbist_status_acknowledge),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (status_request_core != mbist_status_acknowledge) begin
       mbist_status <= {fail, pass, done, bist_running, busy};
     end
   end
 
-  // Register the datapath's and wrappers' inputs
+  // Register the datapath's inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slots_free <= 1'b0;
       intake_quiet <= 1'b0;
-      fail <= 11'd0;
     end else begin
       slots_free <= read_slots_in_use == 8'd0 && write_slots_in_use == 8'd0;
       intake_quiet <= intake_empty;
+    end
+  end
+
+  // Register the wrappers' fail flags, gated until one of them differs
+  assign fail_enable = (fail != bist_fail) || !gate_rst_n;
+
+  clock_gate u_gate_fail (
+    .clk         (clk),
+    .enable      (fail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    if (!rst_n) begin
+      fail <= 11'd0;
+    end else begin
       fail <= bist_fail;
     end
   end
 
+  // Gate the sequencer while idle. Its counters and address stages settle for up to three
+  // cycles after the state returns to IDLE, so the enable also opens for any of them away
+  // from its idle value.
+  assign counters_clear = quiet_count == 3'd0 && finish_count == 2'd0 && element == 3'd0
+                       && address == 7'd0 && !gap;
+  assign read_stage_clear = !bist_rd_en && !bist_rd_en_half && bist_rd_addr == 7'd0 && !step
+                         && !step_read && step_write && !step_expect && !step_value;
+  assign write_stage_clear = !bist_wr_en && !bist_wr_en_half && bist_wr_addr == 7'd0
+                          && !bist_compare && !bist_compare_half && !bist_expect && !bist_wr_value;
+  assign sequencer_enable = state != IDLE || start_event || bist_clear || hold_register
+                         || active_register || !counters_clear || !read_stage_clear
+                         || !write_stage_clear || !gate_rst_n;
+
+  clock_gate u_gate_sequencer (
+    .clk         (clk),
+    .enable      (sequencer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
   // Sequence start, hold, march and result
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       hold_register <= 1'b0;
@@ -204,7 +259,7 @@ module mbist (
   // Count the cycles that the intake reads empty under hold. A transfer accepted in
   // the first cycle of the hold shows up a cycle or two later, so the count runs past
   // that before the slots are checked.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n || state != HOLD || !intake_quiet) begin
       quiet_count <= 3'd0;
     end else if (quiet_count != QUIET_CYCLES) begin
@@ -213,7 +268,7 @@ module mbist (
   end
 
   // Wait for the last compare to reach the fail flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n || state != FINISH) begin
       finish_count <= 2'd0;
     end else begin
@@ -242,7 +297,7 @@ module mbist (
   // Step through the addresses. An idle cycle after each element lets its last write
   // land before the next element reads that word, which a change of direction would
   // otherwise do in the same cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n || state != MARCH) begin
       element <= 3'd0;
       address <= 7'd0;
@@ -261,7 +316,7 @@ module mbist (
   end
 
   // Read each address in the cycle after it is issued
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       bist_rd_en <= 1'b0;
       bist_rd_en_half <= 1'b0;
@@ -284,7 +339,7 @@ module mbist (
   end
 
   // Write and compare one cycle later, alongside the read of the next address
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       bist_wr_en <= 1'b0;
       bist_wr_en_half <= 1'b0;

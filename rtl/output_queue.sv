@@ -1,9 +1,11 @@
 // Output register with a two-entry queue
 module output_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit GATED_OUTPUT = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -29,6 +31,9 @@ module output_queue #(
   logic             push;
   logic             pop;
   logic             out_valid_next;
+  logic             entry_enable [2];
+  logic             entry_clk    [2];
+  logic             output_clk;
 
   // Refill the output register when it is empty or being taken
   assign out_load   = !out_valid || out_ready;
@@ -59,13 +64,41 @@ module output_queue #(
 
   // Write the tail entry for every input; only a push moves the tail past it, so the
   // ready input steers the pointers and the output register alone
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry[tail] <= in_data;
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    assign entry_enable[index] = in_valid && tail == 1'(index);
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_enable[index]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      if (in_valid && tail == 1'(index)) begin
+        entry[index] <= in_data;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the output register's gate for a queued entry or an input. The ready is left out,
+  // because it comes from the east edge and no port may reach a gate's enable.
+  if (GATED_OUTPUT) begin : g_output_gate
+    logic output_enable;
+
+    assign output_enable = (count != 2'd0) || in_valid;
+
+    clock_gate u_gate_output (
+      .clk         (clk),
+      .enable      (output_enable),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+  end else begin : g_output_clock
+    assign output_clk = clk;
+  end
+
+  always_ff @(posedge output_clk) begin
     if (from_queue) begin
       out_data <= entry[head];
     end else if (bypass) begin

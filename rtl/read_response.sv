@@ -2,6 +2,8 @@
 module read_response (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_rst_n,
+  input  logic         scan_en,
   input  logic         bist_active,
 
   // AXI4 read data
@@ -39,6 +41,8 @@ module read_response (
 );
 
   localparam int IDS = 64;
+  localparam int IDS_PER_GATE = 4;
+  localparam int BURST_GATES = IDS / IDS_PER_GATE;
 
   // R intake register
   logic         r_valid;
@@ -58,6 +62,8 @@ module read_response (
   logic         stray;
   logic         matched;
   logic         burst_error;
+  logic         burst_enable [BURST_GATES];
+  logic         burst_clk    [BURST_GATES];
 
   // Sink R whenever the core is out of reset and BIST is idle
   always_ff @(posedge clk) begin
@@ -94,17 +100,31 @@ module read_response (
   assign matched     = r_valid && !stray;
   assign burst_error = had_error || r_error;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < IDS; i++) begin
-        beat_count[i]  <= 2'd0;
-        stray_burst[i] <= 1'b0;
-        error_burst[i] <= 1'b0;
+  // Gate the burst state of four IDs on a beat of one of them, and open every gate in reset.
+  // A core reset in mid-burst must clear the beat count, or the next line on that ID is
+  // written out of order.
+  for (genvar group = 0; group < BURST_GATES; group++) begin : g_burst_gate
+    assign burst_enable[group] = (r_valid && r_id[5:2] == 4'(group)) || !gate_rst_n;
+
+    clock_gate u_gate_burst (
+      .clk         (clk),
+      .enable      (burst_enable[group]),
+      .test_enable (scan_en),
+      .gated_clk   (burst_clk[group])
+    );
+  end
+
+  for (genvar id = 0; id < IDS; id++) begin : g_burst_state
+    always_ff @(posedge burst_clk[id / IDS_PER_GATE]) begin
+      if (!rst_n) begin
+        beat_count[id]  <= 2'd0;
+        stray_burst[id] <= 1'b0;
+        error_burst[id] <= 1'b0;
+      end else if (r_valid && r_id == 6'(id)) begin
+        beat_count[id]  <= (matched && !r_last) ? beat + 2'd1 : 2'd0;
+        stray_burst[id] <= stray && !r_last;
+        error_burst[id] <= matched && !r_last && burst_error;
       end
-    end else if (r_valid) begin
-      beat_count[r_id]  <= (matched && !r_last) ? beat + 2'd1 : 2'd0;
-      stray_burst[r_id] <= stray && !r_last;
-      error_burst[r_id] <= matched && !r_last && burst_error;
     end
   end
 

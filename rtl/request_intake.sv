@@ -4,6 +4,7 @@ module request_intake #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold,
 
   // West request channel
@@ -96,6 +97,10 @@ module request_intake #(
   logic                    stage_from_west;
   logic                    queue_push;
   logic                    queue_pop;
+  logic                    entry_enable [QUEUE_DEPTH];
+  logic                    entry_clk    [QUEUE_DEPTH];
+  logic                    stage_enable;
+  logic                    stage_clk;
 
   assign transfer           = l2_req_valid && l2_req_ready;
   assign command_arrives    = transfer && l2_req_cmd;
@@ -249,15 +254,26 @@ module request_intake #(
   end
 
   // Write the tail entry for every command; only a push moves the tail past it
-  always_ff @(posedge clk) begin
-    if (west_cmd) begin
-      queue_write[queue_tail]  <= west_write;
-      queue_device[queue_tail] <= west_device;
-      queue_id[queue_tail]     <= decoded_id;
-      queue_addr[queue_tail]   <= decoded_addr;
-      queue_size[queue_tail]   <= decoded_size;
-      queue_core[queue_tail]   <= west_core;
-      queue_tag[queue_tail]    <= west_tag;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_entry
+    assign entry_enable[entry] = west_cmd && queue_tail == POINTER_BITS'(entry);
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (west_cmd && queue_tail == POINTER_BITS'(entry)) begin
+        queue_write[entry]  <= west_write;
+        queue_device[entry] <= west_device;
+        queue_id[entry]     <= decoded_id;
+        queue_addr[entry]   <= decoded_addr;
+        queue_size[entry]   <= decoded_size;
+        queue_core[entry]   <= west_core;
+        queue_tag[entry]    <= west_tag;
+      end
     end
   end
 
@@ -270,7 +286,18 @@ module request_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the stage's gate for any command in the queue or the west register, since the
+  // allocator's grant is too late for a gate's enable
+  assign stage_enable = !queue_empty || west_cmd;
+
+  clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (stage_from_queue) begin
       cmd_write  <= queue_write[queue_head];
       cmd_device <= queue_device[queue_head];
