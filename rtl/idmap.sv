@@ -238,6 +238,7 @@ module idmap #(
   request_intake u_request_intake (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .hold          (bist_hold || bist_active),
     .l2_req_valid  (l2_req_valid),
     .l2_req_ready  (l2_req_ready),
@@ -273,6 +274,8 @@ module idmap #(
   ) u_allocator (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .gate_rst_n         (gate_rst_n),
+    .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
     .cmd_write          (cmd_write),
     .cmd_device         (cmd_device),
@@ -321,6 +324,8 @@ module idmap #(
   ) u_device_order (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .gate_rst_n      (gate_rst_n),
+    .scan_en         (scan_en),
     .read_allocated  (event_device_read),
     .write_allocated (event_device_write),
     .read_done       (read_device_done),
@@ -333,6 +338,8 @@ module idmap #(
   axi_issue u_axi_issue (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .cmd_valid        (cmd_valid),
     .read_fire        (read_fire),
     .write_fire       (write_fire),
     .fire_id          (cmd_id),
@@ -381,6 +388,7 @@ module idmap #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .in_valid       (stage_beat_valid),
     .in_data        (stage_beat_data),
     .in_strb        (stage_beat_strb),
@@ -408,6 +416,8 @@ module idmap #(
   read_response u_read_response (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .gate_rst_n   (gate_rst_n),
+    .scan_en      (scan_en),
     .bist_active  (bist_active),
     .axi_rvalid   (axi_rvalid),
     .axi_rready   (axi_rready),
@@ -463,6 +473,9 @@ module idmap #(
   ) u_drain (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .gate_rst_n     (gate_rst_n),
+    .scan_en        (scan_en),
+    .append_request (cmd_valid && !cmd_write),
     .append_valid   (read_fire),
     .append_slot    (fire_slot),
     .append_core    (cmd_core),
@@ -492,6 +505,7 @@ module idmap #(
   write_response u_write_response (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .bist_active      (bist_active),
     .axi_bvalid       (axi_bvalid),
     .axi_bready       (axi_bready),
@@ -525,6 +539,8 @@ module idmap #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .wr_request     (cmd_valid),
     .wr_valid       (read_fire || write_fire),
     .wr_slot        (fire_slot),
     .wr_high        (write_fire),
@@ -556,6 +572,8 @@ module idmap #(
     .fab_rst_n          (fab_rst_n),
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .gate_rst_n         (gate_rst_n),
+    .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
@@ -598,6 +616,8 @@ module idmap #(
   mbist u_mbist (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
+    .gate_rst_n               (gate_rst_n),
+    .scan_en                  (scan_en),
     .scan_mode                (scan_mode),
     .tap_logic_reset          (tap_logic_reset),
     .tap_reset_acknowledge    (tap_reset_acknowledge),
