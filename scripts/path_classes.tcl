@@ -36,6 +36,7 @@ if {[llength $macros] != 11} {
 }
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
 set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
 
 # Report the worst path of one class, or say that it has none in this mode
 proc report_class {name args} {
@@ -64,10 +65,16 @@ switch $mode {
     report_class "east inputs" -from [get_ports axi_* -filter "direction == input"]
     report_class "east outputs" -to [get_ports axi_* -filter "direction == output"]
     report_class "core to fabric crossings" -from [get_clocks clk] -to [get_clocks fab_clk]
+    report_class "clock gate enables" -to $gate_enables
     report_class "any path" 
   }
   capture {
     report_class "core reset from the tester" -from [get_ports rst_n]
+    report_class "clock gate enables" -to $gate_enables
+    report_class "any path"
+  }
+  mbist {
+    report_class "clock gate enables" -to $gate_enables
     report_class "any path"
   }
   shift {
