@@ -225,7 +225,7 @@ picture-routed: $(FINAL_DEF)
 # Worst setup path of each path class: the placed design on the flow's constraints, and the
 # routed layout in the functional, capture and shift modes, each in a session of its own
 PATHS_DIR := $(BUILD)/paths
-PATHS_RUNS := 3_place:func 6_final:func 6_final:capture 6_final:shift
+PATHS_RUNS := 3_place:func 6_final:func 6_final:capture 6_final:mbist 6_final:shift
 path-classes: $(PLACE_DB) $(FINAL_DB)
 	@mkdir -p $(PATHS_DIR)
 	@for run in $(PATHS_RUNS); do \
