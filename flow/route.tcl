@@ -12,20 +12,22 @@ set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $results/6_final_congestion.rpt
 
-# Repair what the routes' own wires cost, then route the changed nets again
+# Repair what the routes' own wires cost, then route the changed nets again. The margin covers
+# what detailed routing adds over the global routes, about 10 ps at 1 GHz.
+set setup_margin 15
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Repair setup again with scan_mode high and scan_en low, as in scan capture. Holding scan_mode
 # changes which arcs of the reset's paths bind, and the flow's own constraints leave it free.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15
