@@ -83,6 +83,15 @@ stamp = $(eval $(call stamp_rule,$(1),$(2),$(3)))$(STAMPS)/$(1).sha
 .PHONY: FORCE
 FORCE:
 
+# Flip-flops behind each clock gate of the RTL, listed by Yosys, and the bind file of the
+# closed gate check
+GATE_DIR := $(BUILD)/gates
+GATE_MODELS := $(foreach macro,$(MACROS),models/$(macro).v)
+
+$(GATE_DIR)/gate_bind.sv $(GATE_DIR)/gate_registers.tsv &: scripts/gate_registers.py scripts/kit_cell_stubs.v \
+    $(RTL_FILES) $(GATE_MODELS)
+	python3 scripts/gate_registers.py --out $(GATE_DIR) --models $(GATE_MODELS) --rtl $(RTL_FILES)
+
 # Tool rules, the layout's first since the checks name its results
 FIRST_RULES := tools/pnr.mk tools/synth.mk
 include $(wildcard $(FIRST_RULES))
@@ -163,7 +172,7 @@ grade-1g-%:
 # The layout to GDS comes first, since the abstract check reads it. The hand-off views are built
 # and checked ahead of the sign-off command, which compares them with the committed ones. The
 # IR figures for the hand-off read its report, so they come after it.
-SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors \
+SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors check-gates \
   handoff-views handoff-test check-handoff signoff-run handoff-ir
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)

@@ -183,6 +183,13 @@ build = "tclsh tests/faults/gates_closed_in_scan.tcl"
 command = "make check-monitors GRADE=$grade"
 says = "monitors: FAIL"
 
+# A clock gate whose enable lacks the reset term, at both core periods
+[[fault]]
+name = "gate_without_reset"
+build = "tclsh tests/faults/gate_without_reset.tcl"
+command = "make check-gates GRADE=$grade"
+says = "gates: FAIL"
+
 [[fault]]
 name = "wrong_status_code"
 build = "tclsh tests/faults/wrong_status_code.tcl $handoff"
