@@ -153,3 +153,51 @@ $(IR_DIR)/workload.vcd $(IR_DIR)/workload.log &: $(SIM_DIR)/cells/flavours.v \
 	  || { tail -20 $(IR_DIR)/workload.log; echo "poppy: workload failed, see $(IR_DIR)/workload.log"; exit 1; }
 	@grep -E '^(FIGURE|BENCH)' $(IR_DIR)/workload.log
 	@grep -q '^BENCH PASS' $(IR_DIR)/workload.log
+
+# Closed clock gates: every bench run on the RTL at the core period of each grade, with each gate
+# taken as a wire and a check bound to every flip-flop behind a gate. A run passes when its last
+# bench line is BENCH PASS, no BENCH FAIL or GATE FAIL was printed, and its gate summary counts no
+# change while closed; a crash or a missing line fails. The loop is not echoed, so that its text is
+# never taken for a verdict.
+GATE_RUNS := $(shell sed -n 's/^ *"\([a-z0-9_]*\)": .*/\1/p' tb/idmap_tb.sv)
+GATE_PERIODS := $(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(str(next(clock["period_ns"] \
+  for clock in json.load(open(name))["clocks"] if clock["port"] == "clk")) for name in sys.argv[1:]))' \
+  $(foreach grade,$(GRADES),$(DESIGN_$(grade))))
+GATE_THREADS := 2
+GATE_BENCH := model/idmap_ref.sv tb/idmap_bench_pkg.sv tb/axi_slave.sv tb/l2_driver.sv tb/ahb_master.sv \
+  tb/tap_driver.sv tb/idmap_tb.sv
+GATE_SOURCES := $(filter-out rtl/clock_gate.sv,$(RTL_FILES)) scripts/clock_gate_wire.sv $(MACRO_MODELS) \
+  $(KIT_MODELS) $(GATE_BENCH) scripts/gate_check.sv $(GATE_DIR)/gate_bind.sv
+
+$(SIM_DIR)/gates/rtl.log: $(call stamp,gates-rtl,$(GATE_SOURCES) $(GATE_DIR)/gate_registers.tsv,$(SIM_VERSION) periods $(GATE_PERIODS) runs $(GATE_RUNS))
+	@mkdir -p $(@D)
+	rm -f $@.new
+	@if [ -z "$(GATE_RUNS)" ] || [ -z "$(GATE_PERIODS)" ]; then \
+	  echo "gates: FAIL no bench runs or no periods found"; exit 1; fi
+	@awk -F '\t' 'NR > 1 { gates[$$1] = 1; flops += $$3 } END { \
+	  printf "gates: %d gates clock %d flip-flops\n", length(gates), flops; exit (flops == 0) }' \
+	  $(GATE_DIR)/gate_registers.tsv | tee -a $@.new
+	@failed=0; \
+	for period in $(GATE_PERIODS); do \
+	  for run in $(GATE_RUNS); do \
+	    echo "gates: $$run with every gate as a wire, core clock period $$period ns"; \
+	    log=$(@D)/$${run}_$$period.log; \
+	    poppy sim --top idmap_tb --timescale 1ns/1ps --seed 1 --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) \
+	      -Itb $(GATE_SOURCES) +test=$$run +period_ns=$$period > $$log 2>&1 || true; \
+	    last=$$(grep '^BENCH' $$log | tail -n 1); \
+	    summary=$$(grep '^GATE SUMMARY' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|GATE FAIL' $$log && \
+	       echo "$$summary" | grep -q ' 0 changes while closed$$'; then \
+	      echo "gates: PASS $$run at $$period ns ($${summary#GATE SUMMARY })" | tee -a $@.new; \
+	    else \
+	      grep 'BENCH FAIL\|GATE FAIL' $$log | head -n 5 || true; \
+	      echo "gates: FAIL $$run at $$period ns ($${summary:-no gate summary})" | tee -a $@.new; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	[ $$failed = 0 ]
+	mv $@.new $@
+
+.PHONY: check-gates
+check-gates: $(SIM_DIR)/gates/rtl.log
