@@ -102,7 +102,7 @@ $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIB
 	@mkdir -p $(@D)
 	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@ $(CLOCK_PERIOD_PS)
 
-.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares model ci signoff signoff-run eco-signoff clean
+.PHONY: synth views floorplan place equivalence rtl-equivalence bench bench-only early early-synth check check-slvt check-spares model ci signoff signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -141,6 +141,16 @@ check-spares:
 # is counted as it stands, and none is built here, so that a planted fault is not built over.
 check-slvt:
 	tclsh scripts/slvt_share.tcl $(FLOW_DIR)/6_final.v
+
+# RTL with each clock gate taken as a wire, proved equal register by register to revision A1's
+# RTL (the commit that took in its read time-out), outside CI
+RTL_REFERENCE := c7986fa
+RTL_EQUIVALENCE_DIR := $(BUILD)/rtl_equivalence
+rtl-equivalence:
+	rm -rf $(RTL_EQUIVALENCE_DIR) && mkdir -p $(RTL_EQUIVALENCE_DIR)/reference
+	git archive $(RTL_REFERENCE) rtl | tar -x -C $(RTL_EQUIVALENCE_DIR)/reference
+	python3 scripts/rtl_equivalence.py --out $(RTL_EQUIVALENCE_DIR) --models $(GATE_MODELS) \
+	  --reference $(RTL_EQUIVALENCE_DIR)/reference/rtl/*.sv --rtl $(RTL_FILES) 2>&1 | tee $(RTL_EQUIVALENCE_DIR)/result.txt
 
 # Protocol models, outside CI
 model:
