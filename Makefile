@@ -83,6 +83,15 @@ stamp = $(eval $(call stamp_rule,$(1),$(2),$(3)))$(STAMPS)/$(1).sha
 .PHONY: FORCE
 FORCE:
 
+# Flip-flops behind each clock gate of the RTL, listed by Yosys, and the bind file of the
+# closed gate check
+GATE_DIR := $(BUILD)/gates
+GATE_MODELS := $(foreach macro,$(MACROS),models/$(macro).v)
+
+$(GATE_DIR)/gate_bind.sv $(GATE_DIR)/gate_registers.tsv &: scripts/gate_registers.py scripts/kit_cell_stubs.v \
+    $(RTL_FILES) $(GATE_MODELS)
+	python3 scripts/gate_registers.py --out $(GATE_DIR) --models $(GATE_MODELS) --rtl $(RTL_FILES)
+
 # Tool rules, the layout's first since the checks name its results
 FIRST_RULES := tools/pnr.mk tools/synth.mk
 include $(wildcard $(FIRST_RULES))
@@ -93,7 +102,7 @@ $(MACRO_POWER_LIBS): $(call stamp,views,scripts/macro_power_view.tcl $(MACRO_LIB
 	@mkdir -p $(@D)
 	tclsh scripts/macro_power_view.tcl $(LIB_DIR)/$(notdir $@) $@ $(CLOCK_PERIOD_PS)
 
-.PHONY: synth views floorplan place equivalence bench bench-only early early-synth check check-slvt check-spares hold-causes model ci signoff signoff-run eco-signoff clean
+.PHONY: synth views floorplan place equivalence rtl-equivalence bench bench-only early early-synth check check-slvt check-spares hold-causes model ci signoff signoff-run eco-signoff clean
 
 synth: $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
@@ -137,6 +146,16 @@ check-slvt:
 hold-causes:
 	HOLD_DEF=$(FINAL_DEF) openroad -no_splash -threads 1 -exit scripts/hold_causes.tcl | grep '^hold_causes'
 
+# RTL with each clock gate taken as a wire, proved equal register by register to revision A1's
+# RTL (the commit that took in its read time-out), outside CI
+RTL_REFERENCE := c7986fa
+RTL_EQUIVALENCE_DIR := $(BUILD)/rtl_equivalence
+rtl-equivalence:
+	rm -rf $(RTL_EQUIVALENCE_DIR) && mkdir -p $(RTL_EQUIVALENCE_DIR)/reference
+	git archive $(RTL_REFERENCE) rtl | tar -x -C $(RTL_EQUIVALENCE_DIR)/reference
+	python3 scripts/rtl_equivalence.py --out $(RTL_EQUIVALENCE_DIR) --models $(GATE_MODELS) \
+	  --reference $(RTL_EQUIVALENCE_DIR)/reference/rtl/*.sv --rtl $(RTL_FILES) 2>&1 | tee $(RTL_EQUIVALENCE_DIR)/result.txt
+
 # Protocol models, outside CI
 model:
 	model/run_models.sh
@@ -168,7 +187,7 @@ grade-1g-%:
 # and checked ahead of the sign-off command, which compares them with the committed ones. The
 # IR figures for the hand-off read its report, so they come after it. The power groups come
 # before it too, because its fault check reads their tables.
-SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors \
+SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors check-gates \
   handoff-views handoff-test check-handoff power-groups signoff-run handoff-ir
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)
