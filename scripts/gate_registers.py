@@ -65,9 +65,21 @@ def public_names(module):
     return names
 
 
-def pick_name(candidates):
-    """Prefer the deepest name, as the register is declared there."""
-    return sorted(candidates, key=lambda item: (-item[0].count("."), len(item[0]), item[0]))[0]
+def pick_name(candidates, gate):
+    """Prefer the name that shares most scope with the gate, then the deepest, as the register is
+    declared beside its gate. A deeper name can be a port of another unit that the register drives.
+    Then prefer the narrowest net, since a wider one that holds the same bits can be an unpacked
+    array, which the bound check can't take as a vector."""
+    scope = gate.split(".")[:-1]
+
+    def shared(name):
+        count = 0
+        for mine, theirs in zip(scope, name.split(".")[:-1]):
+            if mine != theirs:
+                break
+            count += 1
+        return count
+    return sorted(candidates, key=lambda item: (-shared(item[0]), item[2], -item[0].count("."), len(item[0]), item[0]))[0]
 
 
 def collect(module):
@@ -94,7 +106,7 @@ def collect(module):
             if bit not in names:
                 unnamed += 1
                 continue
-            register, place, width = pick_name(names[bit])
+            register, place, width = pick_name(names[bit], gate)
             gates[gate].setdefault(register, (width, set()))[1].add(place)
 
     # Word-wide memories left whole because their write ports have different clocks
@@ -146,7 +158,8 @@ def write_outputs(gates, out):
             binds.append(
                 f"bind idmap gate_check #(.WIDTH({width}), .MASK({width}'h{mask:x}), .GATE(\"{gate}\"), "
                 f".REGISTER(\"{register}\")) u_gate_check_{len(binds)} (\n"
-                f"  .clk({gate}.clk), .enable({gate}.enable), .test_enable({gate}.test_enable), .value({register})\n);\n")
+                f"  .clk({gate}.clk), .enable({gate}.enable), .test_enable({gate}.test_enable), .value({register}),\n"
+                f"  .reset_bypassed(scan_mode && (core_rst_n !== gate_rst_n))\n);\n")
     binds.append(f"bind idmap gate_summary #(.GATES({len(gates)}), .FLIP_FLOPS({flip_flops})) u_gate_summary ();\n")
     (out / "gate_registers.tsv").write_text("gate\tregister\tflip_flops\n" + "\n".join(listing) + "\n")
     (out / "gate_bind.sv").write_text("// Closed gate checks, one per register and gate\n\n" + "\n".join(binds))
