@@ -515,14 +515,10 @@ The models leave error responses, resets, starvation and the full sizes to the t
 Revision A1
 ===========
 
-Revision A1 adds the read time-out of the interface specification (Read time-out in revision
-A1). Its changes to the RTL, the reference model and the testbench are patches to A0's sources.
-``make a1-src`` copies A0's RTL, reference model and testbench to ``build/a1_src``, applies the
-patches exactly and writes a design description of each grade that names the copy, and it stops
-if a patch does not apply. ``make a1-bench`` runs the testbench, coverage and mutants on the copy
-through the sign-off command, with A1's configuration of the grade (``GRADE``), and
-``make a1-bench-only`` runs the testbench alone, which CI runs at 1.25 ns. A0's testbench and
-RTL stay as they are, and ``make bench-only`` still judges them.
+Revision A1 added the read time-out of the interface specification (Read time-out). In release
+1.2 its changes to the RTL, the reference model and the testbench were patches to A0's sources,
+applied to a copy at build time. Since revision B0 the time-out is in the RTL, and the testbench
+and reference model are A1's as released. The cases below are A1's additions to the testbench.
 
 Testbench cases
 ---------------
@@ -671,3 +667,58 @@ What is not yet run
 The rider reservation at four requests in flight was checked by a single model run that
 ``make model`` does not repeat. The TAP handshakes are checked in zero-delay simulation only;
 their synchronizers' behaviour under metastability is argued, not simulated.
+
+Revision B0: clock gates
+========================
+
+Revision B0 adds 168 clock gates on ``clk`` that clock 8,115 of the 9,257 registers. A gate
+never decides a value, because each register keeps its own load condition and reset. Two own
+checks hold that rule, since the testbench and the netlist equivalence can't: a gate with a
+narrow enable is in both sides of the netlist proof, and the bench misses some such faults
+(design review PR-03).
+
+Closed gate check
+-----------------
+
+``make check-gates`` elaborates the RTL with Yosys, lists the flip-flops behind every
+``clock_gate`` (``scripts/gate_registers.py``) and binds a check to each of them from outside the
+bench (``scripts/gate_check.sv``). It runs the RTL with every gate taken as a wire, so each
+register is clocked as in A1, and at each edge at which the gate's enable and test enable are both
+low it requires the register's value after the edge to equal its value before it. Every run of
+the locked testbench (12 runs) runs at 1.25 ns and at 1.0 ns. A run passes when its last bench
+line is ``BENCH PASS``, no ``GATE FAIL`` is printed and its summary counts no change while closed.
+A missing summary, a crash or an empty register list fails the check. ``make signoff`` runs it.
+
+In scan mode the core reset bypasses its synchronizer, while the gates' reset term stays on the
+synchronizer's last flip-flop (design review PR-01). For the two edges after ``rst_n`` changes in
+scan mode, a register may therefore take its reset behind a closed gate in this check, and in
+silicon it takes it two edges later, when the gate opens on the synchronized reset. The check
+counts those edges apart and does not judge them. They occur only in the ``resets`` run, which
+drives traffic and resets in scan mode (3,433 edges of registers). A tester that pulses
+``rst_n`` for fewer than three ``clk`` cycles in scan mode with ``scan_en`` low leaves the gated
+registers unreset.
+
+All 24 runs passed on the RTL of commit b0ab872, with 1.9 to 256 million closed register edges a run.
+The planted fault ``gate_without_reset`` takes ``!gate_rst_n`` out of the read response's burst
+state gates. The testbench still passes with it, and the check then fails all 24 runs, with 192
+changes while closed in each run (``beat_count`` cleared by the first reset while its gate is
+closed) and 193 in ``resets``, whose extra one is the core reset in mid-burst of PR-03.
+
+RTL equivalence with A1
+-----------------------
+
+``make rtl-equivalence`` proves B0's RTL, each gate taken as a wire, equal to A1's RTL (``rtl/``
+of commit c7986fa) register by register with Yosys. The run record gives its result. The proof
+sees no enable, so it catches a register that leaves its load condition to its gate, and the
+closed gate check catches a narrow enable.
+
+Mutants in the gating logic
+---------------------------
+
+On B0's RTL the sign-off command's draw caught 22 of 30 mutants over all modules and 18 of 20 in
+control logic. Three survivors are in the gates' enables: a test enable stuck at 1, and the free
+map's and the intake stage's request terms stuck at 1. Each holds a gate open more often, which
+changes power and no register value, so neither the testbench nor the closed gate check can see
+it, and no own check covers it. The other survivors and their reasons are in the pending list
+(``tb/pending``).
+
