@@ -390,3 +390,68 @@ plan.
        +12.9 ps hold), and the frozen figures are 0 cells added, removed or moved with 179 and
        181 nets rerouted. A1's whole sign-off of both grades in the release 1.2 build passed
        every check but the mutant item, the frozen table and goals among them
+
+Review of release 1.3
+=====================
+
+The plan for revision B0, A1's RTL with its power recovered by clock gating, was read against
+the requirements, the census of the registers and the power of the B0 baseline by group. The
+findings below are fixed in the plan. Figures name their runs in the run record of revision B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - PR-01
+     - high
+     - In capture, ``scan_mode`` takes ``rst_n`` straight to the core's resets, and that path
+       already binds. With the reset term of each gate's enable taken from it, the enable is
+       checked at the gate's earlier clock with a longer setup, about -40 ps at 800 MHz and
+       -60 ps at 1 GHz.
+     - The reset term of every gate on ``clk`` is ``gate_rst_n``, the last flip-flop of the
+       core reset synchronizer ahead of its ``scan_mode`` bypass, and no port reaches a gate's
+       enable.
+     - ``make path-classes`` on the routed layouts at SS: gate enables in capture +195.2 ps
+       (800 MHz) and +90.9 ps (1 GHz), the reset from the tester +106.8 and +45.3 ps. The
+       sign-off command's gating checks run in every mode and corner.
+   * - PR-02
+     - high
+     - With a floor of eight registers a gate, the 1-to-7-bit fields of the lists, the drain
+       and the R intake stay ungated, and gating saves at most about 7%.
+     - No floor on a group's width. Groups share a registered enable: 4 IDs of list state,
+       8 list links, 16 free-map slots, 8 drain slots, 4 R-intake IDs, one queue entry.
+     - The census and the power by group before any change; ``power_mw`` of a routed trial
+       with the allocator and the write side gated (16.43 mW at 800 MHz, 20.50 mW at 1 GHz)
+   * - PR-03
+     - medium
+     - A wrong enable is in both sides of the netlist equivalence, and a gate of the R intake's
+       burst state without its reset term passes the bench.
+     - Each register keeps its load condition and reset. The closed gate check asserts that no
+       register changes behind a closed gate, and the RTL with gates as wires is proved equal to
+       A1's.
+     - ``make check-gates``: 24 of 24 runs pass, and all 24 fail with the fault
+       ``gate_without_reset``. ``make rtl-equivalence``: see its run record.
+   * - PR-04
+     - medium
+     - Hold mended by clock skew breaks the port skew, and the scan links' hold buffers cost
+       functional timing where a chain crosses gate branches.
+     - Hold is repaired on the data side only (the router's hold repair inserts buffers at the
+       loads). Chains are ordered within a gate branch first. No useful skew is used.
+     - ``make hold-causes``: scan-input hold buffers 759 to 319 (800 MHz) and 775 to 382
+       (1 GHz) against the baseline, allocation class at SS +167.7 and +90.9 ps; the sign-off
+       command's port skew (clocks check)
+   * - PR-05
+     - medium
+     - A metal fix on B0 made as A1's was would clock a new flip-flop from the nearest leaf,
+       which may be gated.
+     - One ``ICGx1`` joins each spare module. A new flip-flop takes its clock from an ungated
+       leaf or a spare gate, and the spares check reports each module's distance to an
+       ungated leaf of each clock.
+     - ``make check-spares`` on the routed layouts fails: two modules in each grade lie 27 to
+       39 um from the nearest ungated ``clk`` leaf, over the check's 25 um. The planted fault
+       ``ungated_leaf_removed`` adds a third problem. This stays open.
