@@ -141,6 +141,13 @@ says = "scan_shift: FAIL"
 needs = ["$build/flow/scan_chains.txt", "$build/flow/6_final.v"]
 
 [[fault]]
+name = "gate_test_enable_low"
+build = "tclsh tests/faults/gate_test_enable_low.tcl $build"
+command = "make -o $build/flow/scan_chains.txt -o $build/flow/6_final.v check-scan GRADE=$grade"
+says = "scan_shift: FAIL"
+needs = ["$build/flow/scan_chains.txt", "$build/flow/6_final.v"]
+
+[[fault]]
 name = "turned_macro"
 build = "tclsh tests/faults/turned_macro.tcl $build"
 command = "make check-floorplan GRADE=$grade"

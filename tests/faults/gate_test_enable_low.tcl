@@ -6,11 +6,11 @@ set channel [open $path]
 set text [read $channel]
 close $channel
 
-# Find the first gate named as the RTL names a gate of flops, and tie its test enable low
+# Find the first gate of flops, named u_gate_* in the RTL, and tie its test enable low
 set start 0
 while {[regexp -start $start -indices {ICGx\w+\s+(\\\S+|\S+)\s*\([^;]*\.SE\(\s*([^()\s]+)\s*\)} $text match name net]} {
   set gate [string trimleft [string range $text {*}$name] \\]
-  if {[regexp {_clock_gate\.u_icg$} $gate] && ![regexp {\.u_(rd|wr)_clock_gate\.u_icg$} $gate]} {
+  if {[regexp {\.u_gate_\w+\.u_icg$} $gate]} {
     set text [string replace $text {*}$net "1'b0"]
     set channel [open $path w]
     puts -nonewline $channel $text
