@@ -18,7 +18,7 @@ The picture is the 800 MHz grade's placed layout. Its routed layout
 
 ## Release 1.2
 
-Version 1.2 is commit ebaca61, tagged `v1.2`: revision A0 (spare cells) and revision A1 (the
+Version 1.2 is commit ebaca61: revision A0 (spare cells) and revision A1 (the
 core-register read time-out, as a metal-only change on A0) of both grades. For each grade one
 `make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit built A0 to GDS and A1
 from A0's routed layout, ran the own checks of both, and then the whole sign-off of A0 and of A1
@@ -43,7 +43,7 @@ What 1.2 adds to 1.1.1:
 - Revision A1: 89 (800 MHz) and 97 (1 GHz) spares used, 179 and 181 nets touched and rerouted,
   only M2 to M7 and V1 to V6 changed, no cell added, removed or moved, and 16 chains of 574 to
   576 flops with 12 lockups.
-- A1's RTL, reference-model and testbench patches in eco/, its own sign-off configuration per
+- A1's RTL, reference-model and testbench patches in eco/ (at ebaca61), its own sign-off configuration per
   grade with a `[frozen]` table, and its hand-off views in handoff/GRADE_a1.
 - `make signoff` builds and judges A1 after A0.
 
@@ -82,9 +82,8 @@ routed database, follows.
 
 Revision A1 ends a core-register read that has waited 1,024 `fab_clk` cycles with the ERROR
 response, so that a stopped core clock no longer hangs the fabric bus; below 2 MHz, or with
-`clk` stopped, a read may end so ([doc/interface.rst](doc/interface.rst), Read time-out in
-revision A1). A0's RTL, flow and settings stay as they are. The RTL, reference model and
-testbench changes are patches in [eco/](eco), which make applies to a copy, and `make a1
+`clk` stopped, a read may end so ([doc/interface.rst](doc/interface.rst), Read time-out). A0's RTL, flow and settings stay as they are. The RTL, reference model and
+testbench changes are patches in eco/ of commit ebaca61, which make applies to a copy there, and `make a1
 GRADE=...` builds A1 from A0's routed database in `build/GRADE/a1`
 ([runs/revision_a1.rst](runs/revision_a1.rst)). A1 has its own sign-off configuration in each
 grade (`signoff/idmap_a1.toml`, `signoff/idmap_1g_a1.toml`) with the grade's limits, a
@@ -105,7 +104,7 @@ each grade, on the release build, is in the release note above.
 
 ## Release 1.1.1
 
-Version 1.1.1 is commit 3e2864d, tagged `v1.1.1`. Its RTL, constraints and layouts are those of
+Version 1.1.1 is commit 3e2864d. Its RTL, constraints and layouts are those of
 release 1.1, and each grade's netlist, parasitics, DEF and GDS came out byte for byte equal to
 1.1's. Each grade was built and judged from a clean checkout by `make signoff`, then judged
 against the release bars by `signoff run signoff/GRADE.toml --release` in the same checkout
@@ -134,7 +133,7 @@ and the release bars with SIGNOFF FAIL on the mutants alone. Neither grade is **
 
 ## Release 1.1
 
-Version 1.1 is commit 9d20cce, tagged `v1.1`. It adds the 1 GHz grade beside the 800 MHz one.
+Version 1.1 is commit 9d20cce. It adds the 1 GHz grade beside the 800 MHz one.
 Each grade was built and judged from a clean checkout of that commit by `make signoff`, and
 judged against the release bars by `signoff run signoff/GRADE.toml --release` on a second clean
 checkout; both GDS files came out byte for byte equal in the two checkouts
@@ -153,7 +152,7 @@ closes all of these but the mutant score.
 
 ## Release 1.0
 
-Version 1.0 is commit f61c046, tagged `v1.0`: the 800 MHz grade alone. A clean checkout of it,
+Version 1.0 is commit f61c046: the 800 MHz grade alone. A clean checkout of it,
 built and judged by `make signoff` alone in 50 minutes, passed all twelve steps and ended with
 SIGNOFF OPEN, 30 checks passed, the mutant score open
 ([runs/release_1.0.rst](runs/release_1.0.rst)).
@@ -284,17 +283,16 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench, coverage and mutants on the RTL, revision A1's testbench on the patched
-copy at 1.25 ns, the testbench again at the 1 GHz grade's period, and for each grade the flow through
+It runs the testbench, coverage and mutants on the RTL, the testbench again at the 1 GHz grade's
+period, and for each grade the flow through
 placement with scan stitched, the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed design and the floorplan and scan check.
 
 `GRADE` selects the speed grade of every other target: `idmap`, the default, at 800 MHz, or
 `idmap_1g` at 1 GHz. Each grade builds into `build/GRADE`. `make signoff` rebuilds the 800 MHz
-grade from a clean checkout to GDS, revision A0, and revision A1 from A0's routed layout, runs
-the own checks of both, and then the whole sign-off of A0 and of A1;
-`make signoff GRADE=idmap_1g` does the same for the 1 GHz grade. `SIGNOFF_ARGS` passes options
-to both sign-off runs: `--release` judges them against the release bars, and `--record`
+grade's revision B0 from a clean checkout to GDS, runs the own checks and then the whole
+sign-off; `make signoff GRADE=idmap_1g` does the same for the 1 GHz grade. `SIGNOFF_ARGS`
+passes options to the sign-off run: `--release` judges them against the release bars, and `--record`
 rewrites the grade's rows of runs/signoff.csv. Run one grade's sign-off at a time. `make path-classes` and `make port-margins` report a grade's worst setup path
 of each class and its hold margins at the ports. `make handoff` builds the hand-off views in build/GRADE/handoff: GDS, netlist,
 parasitics, abstract, timing models (function at SS, TT and FF, scan shift at SS and FF), one
@@ -304,12 +302,16 @@ sign-off command ([doc/integration.rst](doc/integration.rst), Hand-off views). `
 stage on the routed database, `make eco-signoff` judges its result against the routed layout it
 started from ([runs/eco.rst](runs/eco.rst)), and `make model` runs the protocol models.
 
-Revision A1 has targets of its own. `make a1-src` applies the patches in eco/ to a copy in
-build/a1_src, and `make a1-bench` runs A1's testbench, coverage and mutants on it. `make a1`
-builds A1's layout from the grade's routed A0 layout in build/GRADE/a1 (`make route` first),
-`make a1-check-floorplan`, `a1-check-scan` and `a1-check-bist` run the own checks on it,
-`make a1-handoff-views a1-handoff-refresh` write its hand-off views into handoff/GRADE_a1, and
-`make a1-signoff-run` (`signoff run signoff/GRADE_a1.toml`) judges it.
+Revisions A0 and A1 of release 1.2 are not built by this commit. To rebuild them, check out
+release 1.2's commit, ebaca61, and run `make signoff GRADE=idmap` or `GRADE=idmap_1g` there: it
+builds A0, then A1 from A0's routed layout, and judges both.
+
+Revision B0 adds its own checks: `make check-gates` (no register changes behind a closed clock
+gate, every bench run at both core periods, in `make signoff`), `make rtl-equivalence` (B0's RTL
+with the gates as wires against A1's RTL, outside CI), `make power-groups` (power by group of the
+routed layout against the sign-off figure, in `make signoff`), `make hold-causes` (the routed
+layout's hold buffers by cause) and `make census` (the registers' load duty on the sustained
+run).
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that
 [tools/README.rst](tools/README.rst) names for synthesis, placement and routing, four-state
@@ -337,8 +339,7 @@ need Debian's `rumur`.
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, stream-out and ECO scripts |
 | tools/ | everything that names the four tools |
 | scripts/ | the project's own checks and their testbenches |
-| signoff/ | the sign-off configurations of each grade (routed layout, ECO round, revision A1, and the settings they share) and the locked limits |
-| eco/ | revision A1's RTL, reference-model and testbench patches, and the rules that apply them to a copy |
+| signoff/ | the sign-off configurations of each grade (routed layout, ECO round, and the settings they share) and the locked limits |
 | tests/ | planted faults that show each own check failing |
-| handoff/ | the committed text views of each grade's hand-off (handoff/idmap, handoff/idmap_1g) and of revision A1 (handoff/idmap_a1, handoff/idmap_1g_a1), each naming its generator |
+| handoff/ | the committed text views of each grade's hand-off (handoff/idmap, handoff/idmap_1g), each naming its generator |
 | runs/ | the runs table, run records and the layout pictures |
