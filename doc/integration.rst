@@ -798,6 +798,14 @@ is one with a register, gated or not, within 25 um of the module. The limit is t
 of 16.5 um, which is up to 23.3 um along the tracks, with a little added. A 25 um stub adds about
 3.6 fF to the leaf and under 3 ps to the new flip-flop's clock.
 
+On revision B0's routed layouts the check fails on two modules in each grade: at 800 MHz
+``spare_0_1`` is 30.0 um and ``spare_5_1`` 39.3 um from the nearest ungated ``clk`` leaf, and at
+1 GHz ``spare_1_1`` is 27.1 um and ``spare_5_1`` 34.9 um. Nearly every register near them is
+behind a gate. A fix there takes its clock from that leaf all the same, which adds up to about
+5.7 fF to the leaf and under 5 ps to the new flip-flop's clock, and its hold must be checked. On
+the placed layouts the check passes, because before the tree is built every gate's clock pin
+sits on the one ungated clock net.
+
 Hand-off views
 ==============
 
