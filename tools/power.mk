@@ -25,12 +25,16 @@ $(POWER_SIGNOFF_REPORT): $(FINAL_DEF) $(MACRO_POWER_LIBS) $(MACRO_LEF_VIEW) $(DE
     $(SIGNOFF_CONFIG) signoff/idmap_common.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only power --out $(POWER_SIGNOFF_DIR)
 
+# The sign-off figures are copied beside the flow's tables, because a planted fault's copy of the
+# build leaves the sign-off command's own folders out
 POWER_GROUPS := /usr/bin/python3 scripts/power_groups.py --grade $(GRADE) \
   --instances $(POWER_DIR)/instances.tsv --registers $(POWER_DIR)/registers.tsv \
-  --signoff-report $(POWER_SIGNOFF_REPORT) --signoff-instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
+  --signoff-report $(POWER_DIR)/signoff_report.json --signoff-instances $(POWER_DIR)/signoff_instances.tsv \
   --table $(POWER_DIR)/groups.txt
 
 power-groups: $(POWER_TABLES) $(POWER_SIGNOFF_REPORT)
+	cp $(POWER_SIGNOFF_REPORT) $(POWER_DIR)/signoff_report.json
+	cp $(POWER_SIGNOFF_DIR)/power/instances.tsv $(POWER_DIR)/signoff_instances.tsv
 	$(POWER_GROUPS)
 
 # The tables as they stand, none built here, so that a planted fault is not built over
