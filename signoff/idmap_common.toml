@@ -222,7 +222,7 @@ name = "power_table_truncated"
 build = "tclsh tests/faults/power_table_truncated.tcl $build"
 command = "make power-table GRADE=$grade"
 says = "power_groups: FAIL"
-needs = ["$build/power/instances.tsv", "$build/power/registers.tsv", "$build/signoff/power/report.json", "$build/signoff/power/power/instances.tsv"]
+needs = ["$build/power/instances.tsv", "$build/power/registers.tsv", "$build/power/signoff_report.json", "$build/power/signoff_instances.tsv"]
 
 # Hand-off views: constraints, timing models and abstract
 [[fault]]
