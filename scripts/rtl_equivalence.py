@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 import time
@@ -15,6 +16,15 @@ from gate_registers import SCRIPTS, write_macro_stubs
 def fail(message):
     print(f"rtl_equivalence: FAIL {message}")
     sys.exit(1)
+
+
+def run_yosys(out, step):
+    """Run one Yosys script of the output folder and stop on its failure."""
+    log = out / f"{step}.log"
+    result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(out / f"{step}.ys")], stdout=subprocess.DEVNULL)
+    if result.returncode != 0:
+        print("\n".join(log.read_text().splitlines()[-5:]))
+        fail(f"Yosys stopped, see {log}")
 
 
 def elaborate(name, rtl_files, stubs):
@@ -36,6 +46,46 @@ def elaborate(name, rtl_files, stubs):
         f"rename idmap {name}",
         f"design -stash {name}",
     ]
+
+
+# Per-entry registers that the clock gating moved into generate blocks, for example
+# id_group[11].id_entry[1].entry_head, which is word 11 * 4 + 1 of the reference's head array
+GENERATE_ENTRY = re.compile(r"^(?P<scope>(?:.*\.)?)(?P<kind>[A-Za-z0-9]+)_group\[(?P<group>\d+)\]"
+                            r"\.(?P=kind)_entry\[(?P<member>\d+)\]\.entry_(?P<field>[A-Za-z0-9_]+)$")
+
+
+def name_map(reference, revised):
+    """Map each per-entry wire of the revised side to the array word of the reference that it replaces."""
+    entries = {}
+    members = defaultdict(set)
+    for name in revised["netnames"]:
+        match = GENERATE_ENTRY.match(name)
+        if match:
+            entries[name] = match
+            members[match["scope"], match["kind"]].add(int(match["member"]))
+
+    # The entries per group come from the generate loop itself, which must count from zero
+    for (scope, kind), found in members.items():
+        if found != set(range(len(found))):
+            fail(f"{scope}{kind}_entry holds members {sorted(found)}, not 0 to {len(found) - 1}")
+
+    renames = {}
+    for name, match in sorted(entries.items()):
+        size = len(members[match["scope"], match["kind"]])
+        word = int(match["group"]) * size + int(match["member"])
+        target = f"{match['scope']}{match['field']}[{word}]"
+        width = len(revised["netnames"][name]["bits"])
+        # Leave the entry alone where the reference has no such word, as for the free map's
+        # bits, which pair through the packed vector that both sides still name
+        if target not in reference["netnames"]:
+            continue
+        if len(reference["netnames"][target]["bits"]) != width:
+            fail(f"{name} has {width} bits and {target} of the reference has "
+                 f"{len(reference['netnames'][target]['bits'])}")
+        if target in revised["netnames"] or target in renames.values():
+            fail(f"{target} is already named on the revised side, so {name} can't take it")
+        renames[name] = target
+    return renames
 
 
 def registers(module):
@@ -74,7 +124,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
-    # Build the proof script
+    # Elaborate both trees
     stubs = out / "macro_stubs.v"
     write_macro_stubs(arguments.models, stubs)
     script = elaborate("reference", arguments.reference, stubs) + elaborate("revised", arguments.rtl, stubs)
@@ -82,8 +132,30 @@ def main():
         "design -reset",
         "design -copy-from reference -as reference reference",
         "design -copy-from revised -as revised revised",
+        f"write_rtlil {out / 'elaborated.il'}",
+        f"write_json {out / 'elaborated.json'}",
+    ]
+    (out / "elaborate.ys").write_text("\n".join(script) + "\n")
+    if not arguments.reuse:
+        print("rtl_equivalence: elaborating both trees with Yosys")
+        run_yosys(out, "elaborate")
+
+    # Pair the per-entry registers of the generate blocks with the reference's array words
+    elaborated = json.loads((out / "elaborated.json").read_text())["modules"]
+    renames = name_map(elaborated["reference"], elaborated["revised"])
+    del elaborated
+    (out / "name_map.txt").write_text("".join(f"{name} {target}\n" for name, target in renames.items()))
+    print(f"rtl_equivalence: {len(renames)} revised wires renamed after the reference's array words, "
+          f"see {out / 'name_map.txt'}")
+
+    # Build the proof script
+    script = [f"read_rtlil {out / 'elaborated.il'}", "cd revised"]
+    script += [f"rename {name} {target}" for name, target in renames.items()]
+    script += [
+        "cd ..",
         f"write_json {out / 'sides.json'}",
         "equiv_make reference revised equivalence",
+        f"write_json {out / 'paired.json'}",
         "hierarchy -top equivalence",
         "opt_clean",
         "equiv_struct",
@@ -96,24 +168,41 @@ def main():
 
     # Prove
     if not arguments.reuse:
-        print("rtl_equivalence: elaborating both trees and proving with Yosys")
-        result = subprocess.run(["yosys", "-q", "-l", str(out / "yosys.log"), "-s", str(out / "equivalence.ys")],
-                                stdout=subprocess.DEVNULL)
-        if result.returncode != 0:
-            print("\n".join((out / "yosys.log").read_text().splitlines()[-5:]))
-            fail(f"Yosys stopped, see {out / 'yosys.log'}")
+        print("rtl_equivalence: proving with Yosys")
+        run_yosys(out, "equivalence")
     for line in (out / "status.txt").read_text().splitlines():
         if "Of those cells" in line:
             print(f"rtl_equivalence: {line.strip()}")
 
-    # Compare the clock of each register that both sides name
     sides = json.loads((out / "sides.json").read_text())["modules"]
     reference = registers(sides["reference"])
-    revised = registers(sides["revised"])
-    reference_clock = {name: clock for name, clock in reference.values() if not name.startswith("bit ")}
-    revised_clock = {name: clock for name, clock in revised.values() if not name.startswith("bit ")}
-    reclocked = sorted(name for name in set(reference_clock) & set(revised_clock)
-                       if reference_clock[name] != revised_clock[name])
+    del sides
+
+    # Find the partner of each flip-flop as equiv_make paired them, before any proof merges the sides
+    module = json.loads((out / "paired.json").read_text())["modules"]["equivalence"]
+    flip_flops = registers(module)
+    revised_bits = set()
+    for cell_name, cell in module["cells"].items():
+        if cell_name.endswith("_gate") and "Q" in cell["connections"] and "CLK" in cell["connections"]:
+            revised_bits.update(cell["connections"]["Q"])
+    partnered = set()
+    reclocked = {}
+    for cell in module["cells"].values():
+        if cell["type"] != "$equiv":
+            continue
+        for gold, gate in zip(cell["connections"]["A"], cell["connections"]["B"]):
+            partnered.add(gate)
+            if gold in flip_flops and gate in revised_bits and flip_flops[gold][1] != flip_flops[gate][1]:
+                reclocked[flip_flops[gold][0].removesuffix("_gold")] = (flip_flops[gold][1], flip_flops[gate][1])
+    revised_unpaired = defaultdict(int)
+    revised_unnamed = 0
+    for bit in revised_bits - partnered:
+        name = flip_flops[bit][0]
+        if name.startswith("bit "):
+            revised_unnamed += 1
+        else:
+            revised_unpaired[name.removesuffix("_gate")] += 1
+    del module
 
     # Read the proof at each flip-flop output of the reference side
     module = json.loads((out / "equivalence.json").read_text())["modules"]["equivalence"]
@@ -141,16 +230,20 @@ def main():
     # Report
     for name, clock in sorted(unproved):
         print(f"rtl_equivalence: unproved {name} on {clock} ({unproved[name, clock]} flip-flops)")
-    for name in reclocked[:20]:
-        print(f"rtl_equivalence: {name} is on {reference_clock[name]} in the reference and on {revised_clock[name]}")
+    for name in sorted(reclocked)[:20]:
+        print(f"rtl_equivalence: {name} is on {reclocked[name][0]} in the reference and on {reclocked[name][1]}")
+    for name in sorted(revised_unpaired)[:20]:
+        print(f"rtl_equivalence: revised {name} has no partner ({revised_unpaired[name]} flip-flops)")
     fully_proved = [register for register in proved if register not in unproved]
     print(f"rtl_equivalence: {len(fully_proved)} registers proved ({sum(proved.values())} flip-flops), "
           f"{len(unproved)} unproved ({sum(unproved.values())} flip-flops), {len(reclocked)} on another clock, "
-          f"{unchecked} named flip-flops without a proof point, {unnamed} unnamed, {other_unproved} other points unproved, "
+          f"{unchecked} named flip-flops without a proof point, {unnamed} unnamed, "
+          f"{sum(revised_unpaired.values())} named revised flip-flops without a partner, {revised_unnamed} unnamed, "
+          f"{other_unproved} other points unproved, "
           f"{time.time() - started:.0f} s")
     if not fully_proved:
         fail("no register was proved")
-    if unproved or reclocked or unchecked or other_unproved:
+    if unproved or reclocked or unchecked or revised_unpaired or other_unproved:
         fail("some registers or points are not proved equal")
     print("rtl_equivalence: PASS")
 
