@@ -148,14 +148,71 @@ def main():
     print(f"rtl_equivalence: {len(renames)} revised wires renamed after the reference's array words, "
           f"see {out / 'name_map.txt'}")
 
-    # Build the proof script
+    # Pair the two sides by name
     script = [f"read_rtlil {out / 'elaborated.il'}", "cd revised"]
     script += [f"rename {name} {target}" for name, target in renames.items()]
     script += [
         "cd ..",
         f"write_json {out / 'sides.json'}",
         "equiv_make reference revised equivalence",
+        f"write_rtlil {out / 'paired.il'}",
         f"write_json {out / 'paired.json'}",
+    ]
+    (out / "pair.ys").write_text("\n".join(script) + "\n")
+    if not arguments.reuse:
+        print("rtl_equivalence: pairing the registers of both sides with Yosys")
+        run_yosys(out, "pair")
+
+    # Count the reference's flip-flops
+    sides = json.loads((out / "sides.json").read_text())["modules"]
+    reference = registers(sides["reference"])
+    del sides
+
+    # Find the partner of each flip-flop as equiv_make paired them, before any proof merges the sides
+    module = json.loads((out / "paired.json").read_text())["modules"]["equivalence"]
+    flip_flops = registers(module)
+    reference_bits = set()
+    revised_bits = set()
+    for cell_name, cell in module["cells"].items():
+        if "Q" in cell["connections"] and "CLK" in cell["connections"]:
+            if cell_name.endswith("_gate"):
+                revised_bits.update(cell["connections"]["Q"])
+            else:
+                reference_bits.update(cell["connections"]["Q"])
+    partnered = set()
+    reclocked = {}
+    for cell in module["cells"].values():
+        if cell["type"] != "$equiv":
+            continue
+        for gold, gate in zip(cell["connections"]["A"], cell["connections"]["B"]):
+            partnered.update((gold, gate))
+            if gold in flip_flops and gate in revised_bits and flip_flops[gold][1] != flip_flops[gate][1]:
+                reclocked[flip_flops[gold][0].removesuffix("_gold")] = (flip_flops[gold][1], flip_flops[gate][1])
+    unpaired = {"reference": defaultdict(int), "revised": defaultdict(int)}
+    unpaired_unnamed = {"reference": 0, "revised": 0}
+    for side, bits in (("reference", reference_bits), ("revised", revised_bits)):
+        for bit in bits - partnered:
+            name = flip_flops[bit][0]
+            if name.startswith("bit "):
+                unpaired_unnamed[side] += 1
+            else:
+                unpaired[side][name.removesuffix("_gold").removesuffix("_gate")] += 1
+    del module
+
+    # Stop before the proof if a named flip-flop has no partner, since it can't be proved
+    for side in unpaired:
+        for name in sorted(unpaired[side])[:20]:
+            print(f"rtl_equivalence: {side} {name} has no partner ({unpaired[side][name]} flip-flops)")
+        print(f"rtl_equivalence: {sum(unpaired[side].values())} named {side} flip-flops without a partner, "
+              f"{unpaired_unnamed[side]} unnamed")
+    for name in sorted(reclocked)[:20]:
+        print(f"rtl_equivalence: {name} is on {reclocked[name][0]} in the reference and on {reclocked[name][1]}")
+    if unpaired["reference"] or unpaired["revised"]:
+        fail("some named flip-flops have no partner on the other side")
+
+    # Prove
+    script = [
+        f"read_rtlil {out / 'paired.il'}",
         "hierarchy -top equivalence",
         "opt_clean",
         "equiv_struct",
@@ -165,44 +222,12 @@ def main():
         f"write_json {out / 'equivalence.json'}",
     ]
     (out / "equivalence.ys").write_text("\n".join(script) + "\n")
-
-    # Prove
     if not arguments.reuse:
         print("rtl_equivalence: proving with Yosys")
         run_yosys(out, "equivalence")
     for line in (out / "status.txt").read_text().splitlines():
         if "Of those cells" in line:
             print(f"rtl_equivalence: {line.strip()}")
-
-    sides = json.loads((out / "sides.json").read_text())["modules"]
-    reference = registers(sides["reference"])
-    del sides
-
-    # Find the partner of each flip-flop as equiv_make paired them, before any proof merges the sides
-    module = json.loads((out / "paired.json").read_text())["modules"]["equivalence"]
-    flip_flops = registers(module)
-    revised_bits = set()
-    for cell_name, cell in module["cells"].items():
-        if cell_name.endswith("_gate") and "Q" in cell["connections"] and "CLK" in cell["connections"]:
-            revised_bits.update(cell["connections"]["Q"])
-    partnered = set()
-    reclocked = {}
-    for cell in module["cells"].values():
-        if cell["type"] != "$equiv":
-            continue
-        for gold, gate in zip(cell["connections"]["A"], cell["connections"]["B"]):
-            partnered.add(gate)
-            if gold in flip_flops and gate in revised_bits and flip_flops[gold][1] != flip_flops[gate][1]:
-                reclocked[flip_flops[gold][0].removesuffix("_gold")] = (flip_flops[gold][1], flip_flops[gate][1])
-    revised_unpaired = defaultdict(int)
-    revised_unnamed = 0
-    for bit in revised_bits - partnered:
-        name = flip_flops[bit][0]
-        if name.startswith("bit "):
-            revised_unnamed += 1
-        else:
-            revised_unpaired[name.removesuffix("_gate")] += 1
-    del module
 
     # Read the proof at each flip-flop output of the reference side
     module = json.loads((out / "equivalence.json").read_text())["modules"]["equivalence"]
@@ -230,20 +255,17 @@ def main():
     # Report
     for name, clock in sorted(unproved):
         print(f"rtl_equivalence: unproved {name} on {clock} ({unproved[name, clock]} flip-flops)")
-    for name in sorted(reclocked)[:20]:
-        print(f"rtl_equivalence: {name} is on {reclocked[name][0]} in the reference and on {reclocked[name][1]}")
-    for name in sorted(revised_unpaired)[:20]:
-        print(f"rtl_equivalence: revised {name} has no partner ({revised_unpaired[name]} flip-flops)")
     fully_proved = [register for register in proved if register not in unproved]
     print(f"rtl_equivalence: {len(fully_proved)} registers proved ({sum(proved.values())} flip-flops), "
           f"{len(unproved)} unproved ({sum(unproved.values())} flip-flops), {len(reclocked)} on another clock, "
           f"{unchecked} named flip-flops without a proof point, {unnamed} unnamed, "
-          f"{sum(revised_unpaired.values())} named revised flip-flops without a partner, {revised_unnamed} unnamed, "
+          f"{sum(unpaired['revised'].values())} named revised flip-flops without a partner, "
+          f"{unpaired_unnamed['revised']} unnamed, "
           f"{other_unproved} other points unproved, "
           f"{time.time() - started:.0f} s")
     if not fully_proved:
         fail("no register was proved")
-    if unproved or reclocked or unchecked or revised_unpaired or other_unproved:
+    if unproved or reclocked or unchecked or other_unproved:
         fail("some registers or points are not proved equal")
     print("rtl_equivalence: PASS")
 
