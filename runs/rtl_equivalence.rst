@@ -92,9 +92,11 @@ fail:
    Trying to prove $equiv for \u_read_response.stray_burst[0]: failed.
    Trying to prove $equiv for \u_read_response.beat_count[27] [1]: failed.
 
-That pass tries about 28 points a minute, so a faulty run takes about three and a half hours in
-all. It had not ended when this record was written, so the script's own FAIL line on this fault
-is still to be seen. Every failed point so far is in the burst state.
+The four induction steps took about 35 minutes, and the pass then tries about 50 points a
+minute, so a faulty run takes about two and a quarter hours in all. When this record was written,
+after 86 minutes, the pass had tried 2,061 of the 4,031 points. It had proved 1,954 and failed
+106, every one of them in the burst state (67 bits of ``beat_count``, 26 of ``stray_burst`` and
+13 of ``error_burst``). The script's own FAIL line on this fault is still to be seen.
 
 Fault ``list_tail_renamed`` gives B0's tail entries a name that the map does not know. The check
 stops after 57 s, before the proof:
