@@ -128,5 +128,6 @@ What was not checked
 * The TAP's asynchronously reset flip-flops are compared as synchronous ones, on both sides.
 * Unnamed flip-flops (the read address stages) are neither paired nor counted as failures.
 * The proof is register by register from equal states. It says nothing about reset values.
-* The recorded runs used the script at commit 610c244. Commit 740addb moved the pairing into a
-  Yosys step of its own, with the same proof commands.
+* The runs above used the script at commit 610c244. Commit 740addb moved the pairing into a
+  Yosys step of its own, with the same proof commands, and its own run on B0 also gave PASS
+  with the same counts in 2,334 s.
