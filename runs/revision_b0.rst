@@ -179,10 +179,127 @@ power-table` ends with ``power_groups: FAIL build/idmap/power/instances.tsv line
 fields, not 9``. This was seen in a copy of the project with the 800 MHz tables, not yet through
 the sign-off command's fault check.
 
+Recovery by step
+----------------
+
+Each step was laid out in both grades and judged by the flow's own power report (the router's,
+on the workload dump of the routed netlist, ``make ir``) and, where given, by the sign-off
+command with ``--only power,slack,clocks,electrical``. Worst setup and hold are over all modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Step (commit, run)
+     - 800 MHz power
+     - 800 MHz setup / hold
+     - 1 GHz power
+     - 1 GHz setup / hold
+   * - Baseline (ff2a849, sign-off)
+     - 23.798 mW
+     - +44.8 / +12.8 ps
+     - 29.621 mW
+     - +21.4 / +10.2 ps
+   * - Allocator, write staging, drain, slot store and write response gated, 124 gates
+       (a trial layout, sign-off)
+     - 16.426 mW
+     - +113.6 / +10.0 ps
+     - 20.501 mW
+     - +0.8 / +13.7 ps
+   * - Every unit gated, 168 gates on 8,115 flip-flops (8ec147b, flow)
+     - 14.9 mW
+     - +60.6 / +12.4 ps
+     - 18.5 mW
+     - -3.0 / +11.6 ps
+   * - Setup repaired with 15 ps of margin over the global routes (376dd9a, flow)
+     - 14.9 mW
+     - +99.0 / +10.7 ps
+     - 18.5 mW
+     - +20.3 / +12.6 ps
+
+The trial's own flow figures were 16.4 and 20.6 mW, so gating the remaining units (the intake,
+the AXI issue queues, the R intake, the counters, the device order and the BIST sequencer, 44
+gates) took another 1.5 mW at 800 MHz and 2.1 mW at 1 GHz. The 1 GHz grade's setup fell to
+-3.0 ps after detailed routing on an east input (``axi_arready`` into the AR queue's output
+register), which the global routes had shown with a few picoseconds to spare. The flow's setup
+repair after global routing now keeps 15 ps of margin, which gave +20.3 ps there and cost no
+measurable power.
+
+Two levers of the plan were not taken. The wide return register (``u_drain.l2_ret_data``, 128
+bits) and the R beat register already load only on a valid beat, which on the sustained run is
+every cycle, so gating them buys nothing. Sizing down after routing was not tried, since the
+power goal was met with 20% to spare without it.
+
+Clock tree and hold
+-------------------
+
+The tree builder takes each gate as a branch point and builds a subtree below it. Each gate is
+first moved to the centre of its registers (12.1 um on average and 53.7 um at most at 800 MHz,
+14.3 and 51.1 um at 1 GHz, ``Gates:`` lines of the placement log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - 800 MHz baseline
+     - 800 MHz B0
+     - 1 GHz baseline
+     - 1 GHz B0
+   * - Tree cells
+     - 300
+     - 1,100
+     - 421
+     - 709
+   * - Core tree mean latency at SS
+     - 360.0 ps
+     - 403.6 ps
+     - 344.7 ps
+     - 349.1 ps
+   * - Hold buffers, all
+     - 2,024
+     - 1,796
+     - 1,647
+     - 1,434
+   * - of them on scan inputs (from a flop or a scan port)
+     - 759
+     - 319
+     - 775
+     - 382
+   * - of them on register data
+     - 1,034
+     - 1,112
+     - 688
+     - 471
+   * - of them on ``rst_n``
+     - 4
+     - 5
+     - 3
+     - 3
+
+Hold is repaired on the data side alone, by buffers at the loads, and no useful skew is used.
+The chains are ordered within a gate's branch first (409 links still cross branches at 800 MHz
+and 451 at 1 GHz), which took more than half of the scan-input hold buffers away. The hold
+buffers on ``rst_n`` serve the hold checks of its paths into the core in capture, where
+``scan_mode`` passes the port to the core's resets. They were kept: the capture class meets
+setup by +106.8 ps at 800 MHz and +45.3 ps at 1 GHz with them (path classes, SS), against the
++27.8 ps at which it bound in release 1.2.
+
+Clock gate enables are timed like any data path. Their worst setup at SS, from
+``make path-classes``, is +195.2 ps at 800 MHz and +90.9 ps at 1 GHz in function and capture,
+and +211.5 and +90.9 ps in BIST mode. The worst is the register files' gate in the slot store,
+and among the new gates the list links' gate, whose enable reads the list tail through a
+64-way select.
+
 What is open
 ------------
 
-- The remaining units are not gated, and the gates' own checks, the RTL equivalence with the
-  gates taken as wires, the clock tree with the gates as branch points, the gating checks,
-  hold by cause and sizing recovery are not done.
-- No whole sign-off of B0 has run.
+- The rtl check of the sign-off command can't read the arrays that per-entry gated blocks write,
+  and stands pending as a tool limit. Writing those arrays as per-entry registers, as the lists
+  already are, would let it read them.
+- ``make check-spares`` fails on both routed layouts (two modules a grade farther than 25 um
+  from an ungated ``clk`` leaf), and ``make check-handoff`` fails at 800 MHz on the timing
+  model's setup of ``axi_awready``, whose register is behind a gate.
+- Sizing recovery after routing was not tried.
+- The sign-off record (``runs/signoff.csv``) still holds release 1.2's figures.
+
+The whole sign-off of each grade is in :doc:`release_1.3`.
