@@ -47,6 +47,13 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`release_1.2`           800 MHz, A1 rel.  +33.0     0    +13.4  --        0        6,846
 :doc:`release_1.2`           1 GHz, A0 rel.    +14.6     0    +13.0  --        0        6,911
 :doc:`release_1.2`           1 GHz, A1 rel.    +13.3     0    +12.9  --        0        6,911
+:doc:`revision_b0`           800 MHz, base     +44.8     0    +12.8  --        0        --
+:doc:`revision_b0`           1 GHz, base       +21.4     0    +10.2  --        0        --
+:doc:`revision_b0`           800 MHz, gated    +60.6     0    +12.4  --        0        --
+:doc:`revision_b0`           1 GHz, gated      -3.0      --   +11.6  --        0        --
+:doc:`revision_b0`           800 MHz, margin   +99.0     0    +10.7  --        0        --
+:doc:`revision_b0`           1 GHz, margin     +20.3     0    +12.6  --        0        --
+:doc:`release_1.3`           800 MHz, B0 rel.  +103.8    0    +13.0  --        0        7,045
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off
@@ -86,6 +93,11 @@ also those of its whole sign-off in the working tree, which failed on two of A0'
 for want of the large built files in its copies, and the 1 GHz row's those of its whole sign-off,
 which ended open on the mutant score alone. The pictures ``idmap_a1_spares.png`` and
 ``idmap_1g_a1_spares.png`` show the spares that A1 uses in red.
+
+The :doc:`revision_b0` rows are revision B0's layouts: the baseline (A1's RTL with release
+1.2's flow, sign-off's slacks), every unit gated, and the setup margin after global routing (the
+flow's slacks). The :doc:`release_1.3` rows are the release builds of commit 05e5ac0 by
+``make signoff``, judged by the whole sign-off.
 
 The :doc:`release_1.2` rows are the release builds of commit ebaca61, one a grade, each on a
 fresh clone by ``make signoff`` with ``--release``, which built and judged A0 and then A1; A0's
