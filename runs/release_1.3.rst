@@ -91,3 +91,79 @@ Checksums of the 800 MHz results (sha256):
 
 The DEF equals that of the development build of the same sources at four threads, so the flow
 gives one layout whatever its thread count.
+
+1 GHz grade
+-----------
+
+The clone's build and own checks ran from 20:32 to 21:06 UTC, beside the 800 MHz grade's build,
+as ``make signoff`` with every step but ``signoff-run`` and ``handoff-ir``. Those two ran from
+21:46, once the 800 MHz run had ended, to 22:33 UTC. The steps ended with 13 passed and 1 failed
+(``check-spares``), and then ``signoff-run`` failed and ``handoff-ir`` passed. Every other own
+check passed, ``check-handoff`` among them.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      12 of 12 items passed, 7 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 55 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  lvs          7 of 7 items passed, 230 s
+   PASS  crossings    13 of 13 items passed, 314 s
+   ERROR rtl          0 of 1 items passed, 384 s
+   PASS  equiv        6 of 6 items passed, 619 s
+   PASS  parasitics   3 of 3 items passed, 720 s
+   PASS  electrical   25 of 25 items passed, 722 s
+   PASS  slack        84 of 84 items passed, 737 s
+   PASS  corners      17 of 17 items passed, 739 s
+   PASS  bench        17 of 17 items passed, 743 s
+   PASS  coverage     3 of 3 items passed, 1184 s
+   PASS  macros       11 of 11 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 1449 s
+   PASS  routing      6 of 6 items passed, 1780 s
+   PASS  gatesim      24 of 24 items passed, 1849 s
+   OPEN  mutants      1 of 2 items passed, 1878 s
+   PASS  power        5 of 5 items passed, 1878 s
+   PASS  ir           2 of 2 items passed, 1980 s
+   PASS  exceptions   3 of 3 items passed, 2111 s
+   PASS  clocks       44 of 44 items passed, 2112 s
+   PASS  constrained  33 of 33 items passed, 2112 s
+   PASS  sdc          40 of 40 items passed, 2114 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR faults       17 of 19 items passed, 592 s
+   FAIL  record       17 of 21 items passed, 0 s
+   SIGNOFF FAIL idmap_1g (not signed off): 27 passed; failed: rtl, faults, record; open: mutants
+
+Figures: ``power_mw`` 18.326 (goal at most 25.6, A1 30.16), worst setup +26.2 ps (func, capture
+and mbist at SS), worst hold +12.2 ps (func, capture and shift at FF), port skew 25.5 ps against
+6.5 ps in release 1.2, IR drop 1.51%, 40,188 synthesized cells, 47,239 placed, 0 router
+violations. The port skew grew because many port registers now sit behind gates, whose branches
+the tree builder balances against the free ones only coarsely. It stays within the clocks
+check's 30 ps.
+
+The failed checks are those of the 800 MHz grade, with ``spare_module_removed`` and
+``power_table_truncated`` as the faults that fail on the clean copy; the timing models pass
+here.
+
+Checksums of the 1 GHz results (sha256):
+
+.. code-block:: text
+
+   bf3d6ceb309e89881fb0f606279bd0d6b12cc155c623aa210f797bd70de9889a  synth/idmap.v
+   e4621617a5b72965afb915af879b23e0c6c6658fc135bbfa20c77ca03187d045  flow/6_final.v
+   35ec274bd32863a1e22ec1f30d0d26bec25f8a157401e58321bb3f0f575bf573  flow/6_final.def
+   1e1d26d3a4c7acdfe4bcf9267d376762785b8d458f99c1345ad348955ae0c443  flow/6_final.gds
+
+Not run
+-------
+
+No run with ``--release`` and none with ``--record`` was made in this release, for want of
+time; the record check therefore compares B0 with release 1.2's figures. The fault
+``gate_test_enable_low`` was added to the configuration after the release commit, and was seen
+to fail the scan shift by hand (3,040 of 9,730 shifted bits wrong at 800 MHz). A faults-only run
+of the 800 MHz clone with the mended power rule passed ``power_table_truncated``.

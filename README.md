@@ -16,6 +16,85 @@ The picture is the 800 MHz grade's placed layout. Its routed layout
 ([runs/idmap_1g_placed.png](runs/idmap_1g_placed.png),
 [runs/idmap_1g_routed.png](runs/idmap_1g_routed.png)) are committed beside it.
 
+## Release 1.3
+
+Release 1.3 is revision B0 of both grades: the RTL of revision A1, with the core-register read
+time-out, and a new layout whose power on the sustained run is recovered by clock gating
+([runs/revision_b0.rst](runs/revision_b0.rst)). 168 clock gates in the RTL clock 8,115 of the
+9,257 registers. Each register keeps its own load condition and reset, so a gate only saves power;
+the own closed-gate check holds that in every bench run at both periods, and the RTL with the
+gates as wires is compared with A1's RTL by `make rtl-equivalence`. Revisions A0 and A1 are
+rebuilt from release 1.2's commit, ebaca61, with `make signoff GRADE=...`.
+
+For each grade `make signoff` on a fresh clone of commit 05e5ac0 built B0 and ran its own checks
+and the whole sign-off, one grade's sign-off after the other
+([runs/release_1.3.rst](runs/release_1.3.rst)). Both end with SIGNOFF FAIL, 27 checks passed, on
+three checks: `rtl` (the check's reader can't lower the arrays that per-entry gated blocks write,
+pending as a tool limit, with the netlist equivalence standing in), `faults` (own checks that
+fail on B0's layout itself, below) and `record` (the recorded figures are still release 1.2's;
+no `--record` run was made). The mutant score stays open. The power goal is met in both grades:
+14.845 mW at 800 MHz (37% below A1) and 18.326 mW at 1 GHz (39% below A1). Timing closes in
+every mode with more margin than 1.2 (+103.8 and +26.2 ps setup), and hold is positive at FF
+(+13.0 and +12.2 ps). Neither grade is **signed off**.
+
+| Figure | 800 MHz B0 | 800 MHz A1 | 1 GHz B0 | 1 GHz A1 |
+|---|---|---|---|---|
+| Sign-off `power_mw`, sustained run (goal 20.1 and 25.6 mW) | 14.845 mW | 23.72 mW | 18.326 mW | 30.16 mW |
+| Clock tree cells and wires | 1.685 mW | 3.905 mW (B0 baseline) | 1.908 mW | 4.814 mW (B0 baseline) |
+| Register clock pins | 1.479 mW | 8.309 mW | 1.849 mW | 10.383 mW |
+| Registers' other power | 0.852 mW | 0.855 mW | 1.137 mW | 1.107 mW |
+| Combinational logic | 3.552 mW | 3.492 mW | 4.504 mW | 4.381 mW |
+| Hold buffers | 0.395 mW | 0.340 mW | 0.345 mW | 0.354 mW |
+| Register files | 6.909 mW | 6.903 mW | 8.714 mW | 8.716 mW |
+| Leakage | 0.018 mW | 0.011 mW | 0.042 mW | 0.024 mW |
+| Worst setup, sign-off | +103.8 ps | +33.0 ps | +26.2 ps | +13.3 ps |
+| Worst hold, sign-off | +13.0 ps | +13.4 ps | +12.2 ps | +12.9 ps |
+| Cells, synthesized | 39,665 | 39,390 (A0) | 40,199 | 39,708 (A0) |
+| Cells, final layout (SLVT share) | 46,994 (1.5%) | 45,553 (1.2%) | 47,250 (4.9%) | 46,261 (2.6%) |
+| Utilization at placement | 54.5% | 54.0% | 54.7% | 54.3% |
+| Clock tree cells, core tree latency at SS | 1,100, 403.6 ps | 300, 360.0 ps (B0 baseline) | 709, 349.1 ps | 421, 344.7 ps (B0 baseline) |
+| Hold buffers | 1,796 | 2,024 (B0 baseline) | 1,434 | 1,647 (B0 baseline) |
+| Scan chains | 16 of 574 to 575, 10 lockups | 574 to 576, 12 lockups | 16 of 574 to 575, 8 lockups | 574 to 576, 12 lockups |
+
+The groups are the flow's power report of the final layout, which sums to within 0.3% (800 MHz)
+and 0.9% (1 GHz) of sign-off's `power_mw` (`make power-groups`, in `make signoff`). The A1
+columns of the power groups, the tree and the hold buffers are those of B0's baseline, A1's RTL
+laid out with release 1.2's flow (commit ff2a849), whose power is within 0.1 mW of A1's at
+800 MHz and 0.5 mW below it at 1 GHz. The figures of B0 come from `make signoff` on a fresh clone
+of commit 05e5ac0 ([runs/release_1.3.rst](runs/release_1.3.rst)).
+
+What 1.3 adds to 1.2:
+
+- A1's read time-out in the RTL; the bench and reference model are A1's as released, and the
+  head builds B0 alone.
+- Clock gates on `clk` in the allocator's lists and slot pools, the write staging, the drain, the
+  slot store, the responses, the intake and issue queues, the counters, the device order and the
+  BIST sequencer, grouped by a shared registered enable. Their reset term comes from the core
+  reset synchronizer's last stage ahead of its scan bypass, and their test enable is `scan_en`.
+- Each gate starts at the centre of its registers; chains are ordered within a gate's branch
+  first; setup is repaired with 15 ps of margin after global routing.
+- Own checks: the closed-gate check with its planted fault, the RTL equivalence with A1, power by
+  group with a planted fault, hold buffers by cause, path classes of the gate enables, and the
+  spares' distance to an ungated leaf. One `ICGx1` joins every spare module.
+
+What stays open in 1.3:
+
+- `make check-spares` fails on the routed layouts of both grades: two modules in each lie 27 to
+  39 um from the nearest ungated `clk` leaf, over the check's 25 um
+  ([doc/integration.rst](doc/integration.rst), Clocks for new flip-flops).
+- `make check-handoff` fails at 800 MHz on one port: the timing models put the setup of
+  `axi_awready`, whose register is behind a clock gate, 2.1 to 5.7 ps above the routed block's at
+  TT and FF, beyond the check's 2 ps. The 1 GHz grade's models pass.
+- `make rtl-equivalence` passes on B0's RTL (1,374 registers, 9,268 flip-flops, 12,055 points
+  proved, [runs/rtl_equivalence.rst](runs/rtl_equivalence.rst)) and has been seen to fail on a
+  renamed list entry, but its run on a planted load-condition fault had not ended.
+- The mutant score is 22 of 30 against 26, with 18 of 20 in control logic; three survivors only
+  hold a gate open, which no check at the ports or on values can see (tb/pending).
+- Sizing recovery after routing was not done, since the goal was met without it.
+- In scan mode a reset pulse on `rst_n` shorter than three `clk` cycles with `scan_en` low leaves
+  the gated registers unreset, because the gates open on the synchronized reset
+  ([doc/verification.rst](doc/verification.rst), Closed gate check).
+
 ## Release 1.2
 
 Version 1.2 is commit ebaca61: revision A0 (spare cells) and revision A1 (the
@@ -158,6 +237,9 @@ SIGNOFF OPEN, 30 checks passed, the mutant score open
 ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
 ## Targets and results, 800 MHz grade
+
+This section and the next give release 1.2's revision A0. Revision B0's figures are in the
+release 1.3 section above and its record.
 
 The figures come from revision A0's whole sign-off with `--record` on a fresh clone of commit
 104d907, and its own checks in the same clone ([runs/spares_a0.rst](runs/spares_a0.rst), which
