@@ -443,8 +443,9 @@ findings below are fixed in the plan. Figures name their runs in the run record 
      - Hold is repaired on the data side only (the router's hold repair inserts buffers at the
        loads). Chains are ordered within a gate branch first. No useful skew is used.
      - ``make hold-causes``: scan-input hold buffers 759 to 319 (800 MHz) and 775 to 382
-       (1 GHz) against the baseline, allocation class at SS +167.7 and +90.9 ps; the sign-off
-       command's port skew (clocks check)
+       (1 GHz) against the baseline, allocation class at SS +167.7 and +90.9 ps; port skew
+       in the release builds 10.6 ps (800 MHz, 11.4 in A0) and 25.5 ps (1 GHz, 6.5 in A0),
+       within the clocks check's 30 ps, the 1 GHz rise from port registers behind gates
    * - PR-05
      - medium
      - A metal fix on B0 made as A1's was would clock a new flip-flop from the nearest leaf,
