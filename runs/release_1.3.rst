@@ -162,8 +162,11 @@ Checksums of the 1 GHz results (sha256):
 Not run
 -------
 
-No run with ``--release`` and none with ``--record`` was made in this release, for want of
-time; the record check therefore compares B0 with release 1.2's figures. The fault
+No run with ``--release`` was made in this release, for want of time. A run with ``--record``
+over the checks whose figures moved (placement, routing, slack, power, constrained, exceptions)
+was started on both clones at 22:36 UTC; its first four checks passed, and it had not ended when
+the release landed, so ``runs/signoff.csv`` still holds release 1.2's figures and the record
+check compares B0 with them. The fault
 ``gate_test_enable_low`` was added to the configuration after the release commit, and was seen
 to fail the scan shift by hand (3,040 of 9,730 shifted bits wrong at 800 MHz). A faults-only run
 of the 800 MHz clone with the mended power rule passed ``power_table_truncated``.
