@@ -30,8 +30,10 @@ module control_regs #(
   input  logic        event_write_line,
   input  logic        event_device_read,
   input  logic        event_device_write,
-  input  logic        event_error,
-  input  logic        event_stray
+  input  logic        read_event_error,
+  input  logic        read_event_stray,
+  input  logic        write_event_error,
+  input  logic        write_event_stray
 );
 
   localparam logic [31:0] ID_VALUE = 32'h1D4A_0100;
@@ -100,7 +102,8 @@ module control_regs #(
   logic        limit_capture_clk;
 
   // Core counters
-  logic [5:0]  events;
+  logic [7:0]  events;
+  logic [1:0]  increment [6];
   logic [31:0] counter [6];
   logic        counter_enable [6];
   logic        counter_clk    [6];
@@ -386,18 +389,27 @@ module control_regs #(
     end
   end
 
-  // Register the event pulses
+  // Register the event pulses. An R and a B event of one kind can come in the same cycle, so
+  // ERRORS and STRAYS take both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      events <= 6'd0;
+      events <= 8'd0;
     end else begin
-      events <= {event_stray, event_error, event_device_write, event_device_read, event_write_line, event_read_line};
+      events <= {write_event_stray, read_event_stray, write_event_error, read_event_error,
+                 event_device_write, event_device_read, event_write_line, event_read_line};
     end
   end
 
+  assign increment[0] = 2'(events[0]);
+  assign increment[1] = 2'(events[1]);
+  assign increment[2] = 2'(events[2]);
+  assign increment[3] = 2'(events[3]);
+  assign increment[4] = 2'(events[4]) + 2'(events[5]);
+  assign increment[5] = 2'(events[6]) + 2'(events[7]);
+
   // Count events, each counter on its own gate
   for (genvar index = 0; index < 6; index++) begin : g_counter
-    assign counter_enable[index] = events[index] || !gate_rst_n;
+    assign counter_enable[index] = (increment[index] != 2'd0) || !gate_rst_n;
 
     clock_gate u_gate_counter (
       .clk         (clk),
@@ -409,8 +421,8 @@ module control_regs #(
     always_ff @(posedge counter_clk[index]) begin
       if (!rst_n) begin
         counter[index] <= 32'd0;
-      end else if (events[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+      end else if (increment[index] != 2'd0) begin
+        counter[index] <= counter[index] + 32'(increment[index]);
       end
     end
   end

@@ -26,7 +26,9 @@ module drain #(
   output logic [1:0]   rob_rd_beat,
   input  logic [127:0] rob_rd_data,
 
-  // Slot store read of the tag at the first beat
+  // Slot store read of the tag at the first beat, left to the write acknowledgements while
+  // their queue is full
+  input  logic         ack_full,
   output logic         store_busy,
   output logic         store_rd_valid,
   output logic [6:0]   store_rd_slot,
@@ -98,8 +100,10 @@ module drain #(
   logic             pick_device;
   logic             last_read;
 
-  // Pick among the cores with a due head, once the line in progress has read its last beat
-  assign can_pick      = (reads_left == 2'd0);
+  // Pick among the cores with a due head, once the line in progress has read its last beat.
+  // A full queue of write acknowledgements takes the slot store's read port first, because
+  // device reads can pick in every cycle and would hold B responses back for as long.
+  assign can_pick      = (reads_left == 2'd0) && !ack_full;
   assign store_busy    = can_pick && (core_due != '0);
   assign pick          = store_busy;
   assign upper_request = core_due & priority_mask;

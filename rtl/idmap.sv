@@ -199,6 +199,9 @@ module idmap #(
   logic [5:0]   write_pop_id;
   logic [6:0]   write_pop_slot;
   logic         write_device_done;
+  logic         write_event_error;
+  logic         write_event_stray;
+  logic         ack_full;
   logic         b_store_rd_valid;
   logic [6:0]   b_store_rd_slot;
   logic         write_free_valid;
@@ -222,8 +225,6 @@ module idmap #(
   logic         event_write_line;
   logic         event_device_read;
   logic         event_device_write;
-  logic         event_error;
-  logic         event_stray;
 
   // Synchronize the core reset
   reset_synchronizer u_reset_synchronizer (
@@ -487,6 +488,7 @@ module idmap #(
     .rob_rd_slot    (rob_rd_slot),
     .rob_rd_beat    (rob_rd_beat),
     .rob_rd_data    (rob_rd_data),
+    .ack_full       (ack_full),
     .store_busy     (store_busy),
     .store_rd_valid (drain_store_rd_valid),
     .store_rd_slot  (drain_store_rd_slot),
@@ -517,6 +519,7 @@ module idmap #(
     .pop_valid        (write_pop_valid),
     .pop_id           (write_pop_id),
     .pop_slot         (write_pop_slot),
+    .ack_full         (ack_full),
     .store_busy       (store_busy),
     .store_rd_valid   (b_store_rd_valid),
     .store_rd_slot    (b_store_rd_slot),
@@ -528,10 +531,8 @@ module idmap #(
     .free_valid       (write_free_valid),
     .free_slot        (write_free_slot),
     .device_done      (write_device_done),
-    .read_event_error (read_event_error),
-    .read_event_stray (read_event_stray),
-    .event_error      (event_error),
-    .event_stray      (event_stray)
+    .event_error      (write_event_error),
+    .event_stray      (write_event_stray)
   );
 
   // Per-slot records
@@ -592,8 +593,10 @@ module idmap #(
     .event_write_line   (event_write_line),
     .event_device_read  (event_device_read),
     .event_device_write (event_device_write),
-    .event_error        (event_error),
-    .event_stray        (event_stray)
+    .read_event_error   (read_event_error),
+    .read_event_stray   (read_event_stray),
+    .write_event_error  (write_event_error),
+    .write_event_stray  (write_event_stray)
   );
 
   // Test access port

@@ -109,10 +109,11 @@ module mbist (
     .sync_out (tap_reset_core)
   );
 
-  // Leave the acknowledges and the status hold without reset, so a core reset
-  // never breaks a handshake that the TAP has in flight.
+  // Leave the acknowledges and the status hold without reset, so a core reset never breaks a
+  // handshake that the TAP has in flight. During a core reset the start acknowledge may fall but
+  // not rise, so a start made then waits and is served after the reset.
   always_ff @(posedge clk) begin
-    mbist_start_acknowledge <= start_request_core;
+    mbist_start_acknowledge <= start_request_core && (rst_n || mbist_start_acknowledge);
   end
 
   always_ff @(posedge clk) begin
@@ -149,7 +150,7 @@ module mbist (
   // Register the datapath's inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slots_free <= 1'b0;
+      slots_free <= 1'b1;
       intake_quiet <= 1'b0;
     end else begin
       slots_free <= read_slots_in_use == 8'd0 && write_slots_in_use == 8'd0;

@@ -21,7 +21,8 @@ module write_response (
   output logic [5:0]  pop_id,
   output logic [6:0]  pop_slot,
 
-  // Slot store read, given up whenever the drain may read
+  // Slot store read, given up whenever the drain reads, and taken first while the queue is full
+  output logic        ack_full,
   input  logic        store_busy,
   output logic        store_rd_valid,
   output logic [6:0]  store_rd_slot,
@@ -35,10 +36,8 @@ module write_response (
   output logic        free_valid,
   output logic [6:0]  free_slot,
 
-  // Device write answered, and events merged with those of the R channel
+  // Device write answered, and the B channel's events
   output logic        device_done,
-  input  logic        read_event_error,
-  input  logic        read_event_stray,
   output logic        event_error,
   output logic        event_stray
 );
@@ -59,12 +58,6 @@ module write_response (
   logic       ack_read;
   logic       staged_error;
 
-  // Events owed to the counters
-  logic [1:0] errors_owed;
-  logic [1:0] strays_owed;
-  logic       write_error;
-  logic       write_stray;
-
   // Gated clocks of the matched response and of the acknowledgement
   logic       match_clk;
   logic       acknowledge_clk;
@@ -84,15 +77,13 @@ module write_response (
     end
   end
 
-  // Keep room for the response in flight and the one that may be taken now, and stop
-  // taking responses while events are owed to the counters
+  // Keep room for the response in flight and the one that may be taken now
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
     end else begin
       axi_bready <= !bist_active
-                 && ((count + 2'(b_valid) + 2'(axi_bvalid && axi_bready)) <= 2'd1)
-                 && (errors_owed == 2'd0) && (strays_owed == 2'd0);
+                 && ((count + 2'(b_valid) + 2'(axi_bvalid && axi_bready)) <= 2'd1);
     end
   end
 
@@ -105,13 +96,13 @@ module write_response (
     if (!rst_n) begin
       pop_valid   <= 1'b0;
       device_done <= 1'b0;
-      write_error <= 1'b0;
-      write_stray <= 1'b0;
+      event_error <= 1'b0;
+      event_stray <= 1'b0;
     end else begin
       pop_valid   <= matched;
       device_done <= matched && (b_id == 6'd63);
-      write_error <= matched && b_error;
-      write_stray <= stray;
+      event_error <= matched && b_error;
+      event_stray <= stray;
     end
   end
 
@@ -130,6 +121,7 @@ module write_response (
   end
 
   // Queue the matched response until the slot store read port is free
+  assign ack_full = (count == 2'd2);
   assign ack_read = (count != 2'd0) && !store_busy;
 
   always_ff @(posedge clk) begin
@@ -190,20 +182,5 @@ module write_response (
       l2_wack_error <= staged_error;
     end
   end
-
-  // Merge the error and stray events of both channels into one pulse a cycle each.
-  // At most three pulses are owed, since B stops two cycles after the first.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      errors_owed <= 2'd0;
-      strays_owed <= 2'd0;
-    end else begin
-      errors_owed <= errors_owed + 2'(read_event_error) + 2'(write_error) - 2'(event_error);
-      strays_owed <= strays_owed + 2'(read_event_stray) + 2'(write_stray) - 2'(event_stray);
-    end
-  end
-
-  assign event_error = read_event_error || write_error || (errors_owed != 2'd0);
-  assign event_stray = read_event_stray || write_stray || (strays_owed != 2'd0);
 
 endmodule
