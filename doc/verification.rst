@@ -308,10 +308,14 @@ fail once on a planted fault, which the sign-off configuration records.
      - What it checks
      - Planted fault
    * - Four-state reset run (``make check-reset-x``)
-     - With TCK at 0 and TRST low through the release of ``rst_n``, no X on
-       ``l2_req_ready``, ``axi_rready`` or ``tap_tdo`` (DR-06). Runs on the RTL and the final
-       routed netlist.
-     - TDO without TRST
+     - With TCK at 0 and TRST low through the release of ``fab_rst_n`` and then ``rst_n``, no
+       X on any of the 11 control outputs once its own reset has acted (DR-06).
+       ``l2_req_ready``, ``l2_ret_valid``, ``l2_wack_valid``, ``axi_awvalid``, ``axi_wvalid``,
+       ``axi_arvalid``, ``axi_rready`` and ``axi_bready`` are checked from the third ``clk``
+       edge, after the two synchronizer stages and the output register. ``ahb_hreadyout`` and
+       ``ahb_hresp`` are checked from the first ``fab_clk`` edge, and ``tap_tdo`` from the fall
+       of TRST. Runs on the RTL and the final routed netlist.
+     - TDO without TRST; the AR output queue without its reset
    * - BIST through the TAP (``make check-bist``)
      - Reads the test-register description and builds its scans from it: every instruction
        code against its register's length and capture value, a clean BIST run on all 11

@@ -1,4 +1,4 @@
-// Known control outputs with TCK parked
+// Known control outputs after reset
 `timescale 1ns / 1ps
 module reset_x_tb;
 
@@ -98,19 +98,76 @@ module reset_x_tb;
   end
   always #2.5 fab_clk = ~fab_clk;
 
-  int errors = 0;
-  int cycle = 0;
+  // Watched outputs
+  // Each must be known once its reset has had this many edges of its own clock. A core output
+  // takes the two stages of the reset synchronizer and then its own register. The AHB outputs
+  // reset synchronously on fab_clk. The TDO flop resets on TRST itself, so it needs no TCK edge.
+  typedef enum int {CORE, FABRIC, TAP} domain_e;
+  localparam int WATCHED = 11;
+  localparam string DOMAIN_CLOCK [3] = '{"clk", "fab_clk", "tap_tck"};
 
-  // Check the control outputs after each rising clk edge, once the reset has had time to act
+  typedef struct {
+    string   name;
+    domain_e domain;
+    int      edges;
+  } watched_t;
+
+  watched_t watched [WATCHED] = '{
+    '{"l2_req_ready",  CORE,   3},
+    '{"l2_ret_valid",  CORE,   3},
+    '{"l2_wack_valid", CORE,   3},
+    '{"axi_awvalid",   CORE,   3},
+    '{"axi_wvalid",    CORE,   3},
+    '{"axi_arvalid",   CORE,   3},
+    '{"axi_rready",    CORE,   3},
+    '{"axi_bready",    CORE,   3},
+    '{"ahb_hreadyout", FABRIC, 1},
+    '{"ahb_hresp",     FABRIC, 1},
+    '{"tap_tdo",       TAP,    0}
+  };
+
+  // Values in the order of the table
+  wire [0:WATCHED-1] watched_value = {
+    l2_req_ready,    l2_ret_valid,   l2_wack_valid,   axi_awvalid,     axi_wvalid,
+    axi_arvalid,     axi_rready,     axi_bready,      ahb_hreadyout,   ahb_hresp,
+    tap_tdo
+  };
+
+  // Count edges of each clock since its reset was asserted
+  // rst_n and fab_rst_n are low from time 0, TRST from its fall just after power-up.
+  bit asserted [3] = '{1'b1, 1'b1, 1'b0};
+  int edges    [3] = '{0, 0, 0};
+
+  always @(posedge clk) edges[CORE]++;
+  always @(posedge fab_clk) edges[FABRIC]++;
+  always @(posedge tap_tck) edges[TAP]++;
+  always @(negedge tap_trst_n) asserted[TAP] = 1'b1;
+
+  function automatic bit reset_acted(int index);
+    return asserted[watched[index].domain] && edges[watched[index].domain] >= watched[index].edges;
+  endfunction
+
+  // Check each output after every rising clk edge from the edge its reset needs
+  int checks   [WATCHED];
+  int unknowns [WATCHED];
+  int first    [WATCHED];
+  int reports = 0;
+
   always @(posedge clk) begin
-    cycle <= cycle + 1;
     #0.3;
-    if (cycle >= 8) begin
-      if ($isunknown(l2_req_ready) || $isunknown(axi_rready) || $isunknown(tap_tdo)) begin
-        errors++;
-        if (errors <= 10) begin
-          $display("reset_x: cycle %0d rst_n %b: l2_req_ready %b axi_rready %b tap_tdo %b",
-                   cycle, rst_n, l2_req_ready, axi_rready, tap_tdo);
+    for (int index = 0; index < WATCHED; index++) begin
+      if (reset_acted(index)) begin
+        checks[index]++;
+        if ($isunknown(watched_value[index])) begin
+          if (unknowns[index] == 0) begin
+            first[index] = edges[CORE];
+          end
+          unknowns[index]++;
+          reports++;
+          if (reports <= 10) begin
+            $display("reset_x: cycle %0d rst_n %b fab_rst_n %b tap_trst_n %b: %s is %b", edges[CORE],
+                     rst_n, fab_rst_n, tap_trst_n, watched[index].name, watched_value[index]);
+          end
         end
       end
     end
@@ -123,21 +180,45 @@ module reset_x_tb;
     tap_trst_n = 1'b0;
   end
 
+  // Release the fabric reset, then the core reset, and judge each output
+  localparam int FABRIC_RELEASE = 20;
+  localparam int CORE_RELEASE = 30;
+  localparam int LAST_CYCLE = 90;
+
   initial begin
+    int failed;
+
     $display("reset_x: TCK at 0, TRST low, core and fabric resets low");
-    repeat (20) @(posedge clk);
+    for (int index = 0; index < WATCHED; index++) begin
+      $display("reset_x: watching %s from %s edge %0d of its reset",
+               watched[index].name, DOMAIN_CLOCK[watched[index].domain], watched[index].edges);
+    end
+    wait (edges[CORE] == FABRIC_RELEASE);
     fab_rst_n = 1'b1;
-    $display("reset_x: fab_rst_n released at cycle %0d", cycle);
-    repeat (10) @(posedge clk);
+    $display("reset_x: fab_rst_n released at cycle %0d", FABRIC_RELEASE);
+    wait (edges[CORE] == CORE_RELEASE);
     rst_n = 1'b1;
-    $display("reset_x: rst_n released at cycle %0d", cycle);
-    repeat (60) @(posedge clk);
-    #0.3;
-    $display("reset_x: after release l2_req_ready %b axi_rready %b tap_tdo %b", l2_req_ready, axi_rready, tap_tdo);
-    if (errors != 0) begin
-      $error("reset_x: FAIL %0d checked cycles with an unknown control output", errors);
-    end else begin
-      $display("reset_x: PASS no unknown value on l2_req_ready, axi_rready or tap_tdo from cycle 8 to %0d", cycle);
+    $display("reset_x: rst_n released at cycle %0d", CORE_RELEASE);
+    wait (edges[CORE] == LAST_CYCLE);
+    #0.5;
+
+    failed = 0;
+    for (int index = 0; index < WATCHED; index++) begin
+      if (checks[index] == 0) begin
+        failed++;
+        $error("reset_x: FAIL %s never checked, its reset did not act", watched[index].name);
+      end else if (unknowns[index] != 0) begin
+        failed++;
+        $error("reset_x: FAIL %s unknown at %0d of %0d checks, first at cycle %0d",
+               watched[index].name, unknowns[index], checks[index], first[index]);
+      end else begin
+        $display("reset_x: %s known at all %0d checks, %b at cycle %0d",
+                 watched[index].name, checks[index], watched_value[index], LAST_CYCLE);
+      end
+    end
+    if (failed == 0) begin
+      $display("reset_x: PASS all %0d control outputs known from their reset's edge to cycle %0d",
+               WATCHED, LAST_CYCLE);
     end
     $finish;
   end

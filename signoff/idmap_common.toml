@@ -123,6 +123,12 @@ command = "make check-reset-x GRADE=$grade"
 says = "reset_x: FAIL"
 
 [[fault]]
+name = "ar_queue_without_reset"
+build = "tclsh tests/faults/ar_queue_without_reset.tcl"
+command = "make check-reset-x GRADE=$grade"
+says = "reset_x: FAIL axi_arvalid"
+
+[[fault]]
 name = "stuck_macro_bit"
 build = "tclsh tests/faults/stuck_macro_bit.tcl"
 command = "make check-bist GRADE=$grade HANDOFF_COMMITTED=$handoff"
