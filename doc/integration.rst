@@ -37,9 +37,9 @@ in the core clock, and each has its own layout and hand-off views. Choose the gr
    * - Committed hand-off views
      - ``handoff/idmap``
      - ``handoff/idmap_1g``
-   * - Covered round trip, 512 core cycles
-     - 640 ns
-     - 512 ns
+   * - Longest AXI latency at full rate, 496 core cycles
+     - 620 ns
+     - 496 ns
    * - Worst setup and hold slack in sign-off
      - +84.0 ps, +12.2 ps (release 1.0)
      - +15.1 ps, +12.7 ps (whole sign-off of the 1 GHz grade)
@@ -51,11 +51,39 @@ Both grades have the same pins, the same abstract outline and the same port budg
 picoseconds, and the same latencies in cycles. Use the views of one grade together: its GDS,
 netlist, parasitics, abstract, timing models and constraints come from one layout.
 
-The 128 slots of each pool cover a memory round trip of 512 core cycles at one beat per cycle,
-so the covered trip in nanoseconds shrinks with the period. A longer round trip runs the slots
-dry, and the sustained rate falls to 512 divided by the trip in core cycles. At 1 GHz a trip of
-600 ns gives 0.85 beats per cycle each way. At 800 MHz the same 600 ns is 480 cycles, which is
-covered.
+The 128 slots of each pool cover a round trip of 512 core cycles at one beat per cycle. The
+round trip is a slot's life, from a request's acceptance at the west edge to its slot's release,
+and about 14 cycles of it are the block's own (specification, Slots and lists). The rest is the
+AXI latency that your interconnect and memory add, from each AR handshake to its first R beat and
+from WLAST to B. That latency counts in core cycles, so the nanoseconds it may take shrink with
+the period. Up to 496 cycles the block keeps full rate. Beyond that the slots run dry, and for
+an AXI latency of L cycles the rate falls to about 512 / (L + 14) beats per cycle. The table
+gives the rate of a sustained run of line reads and writes with 128 slots in the 800 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - AXI latency (core cycles)
+     - At 800 MHz
+     - At 1 GHz
+     - Beats per cycle
+   * - 496
+     - 620 ns
+     - 496 ns
+     - full rate
+   * - 504
+     - 630 ns
+     - 504 ns
+     - 0.988
+   * - 512
+     - 640 ns
+     - 512 ns
+     - 0.973
+   * - 600
+     - 750 ns
+     - 600 ns
+     - 0.834
 
 Clocks
 ======
@@ -104,7 +132,8 @@ the clock at the block's port registers (see below). Your chip timing must keep 
      - ``BUFx4_ASAP7_75t_R``, 10 fF
    * - ``tap_*``
      - 10,000 ps, half the TCK period. ``tap_tdo`` changes on the falling edge of TCK, and
-       its delay counts from that edge.
+       its delay counts from that edge. The release of ``tap_trst_n`` is timed as given under
+       Resets.
      - ``BUFx4_ASAP7_75t_R``, 10 fF
 
 Clock latency and port timing
@@ -238,18 +267,24 @@ specification states what each does. Assert them as follows:
 * ``fab_rst_n`` must be released on a ``fab_clk`` edge, as the fabric's own reset is. The
   AHB-Lite slave takes it directly, and the first transfer after the release is served. The
   AHB-Lite master that drives the port must be reset by the same signal.
-* ``tap_trst_n`` is asynchronous, as IEEE 1149.1 requires. The TAP reaches a known state with
-  TCK stopped. Hold it low at power-up.
+* ``tap_trst_n`` may be asserted at any time, as IEEE 1149.1 allows, and the TAP reaches a known
+  state with TCK stopped. Hold it low at power-up. Release it no earlier than a falling
+  edge of TCK and no later than 5 ns after it, at the port, so that every TAP flip-flop leaves
+  reset before the next rising edge. Sign-off checks recovery and removal of every TAP
+  flip-flop against TCK in every mode. With the release so timed, a TAP access in the first TCK
+  cycle after it is served.
 
 No order between the resets is required. With ``fab_rst_n`` and ``tap_trst_n`` released, the
 control port and the TAP work while the core is still in reset, but a core-domain register then
-reads back with an ERROR response.
+reads back with an ERROR response. A BIST start made then waits and is served once the core
+leaves reset.
 
 West edge: the L2
 =================
 
 The L2 must keep these rules:
 
+* It holds an offered transfer, unchanged, until it is taken.
 * It sinks read returns and write acknowledgements at once. There is no ready on either, and
   the L2 reserves a fill buffer for each request it issues.
 * Every transfer between a line write's first and last beats carries that write's next beat.
@@ -288,7 +323,7 @@ East edge: the AXI4 master
    * - ``axi_rready``
      - High outside core reset and BIST.
    * - ``axi_bready``
-     - High outside core reset and BIST, apart from a few cycles at a time.
+     - High outside core reset and BIST, apart from at most three cycles at a time.
    * - Responses
      - RRESP[1] or BRESP[1] set is an error and is passed to the L2. A response that matches
        no issued transaction is dropped and counted.
@@ -901,10 +936,9 @@ Note the following when you use a model:
   225 ps after the clock edge at ``clk`` for ``l2_req_addr[10]`` in ``idmap_func_ss.lib``.
 * Its setup and hold checks already contain the block's 5% derates. Its delay arcs
   (clock to output) do not, so apply the chip's 5% OCV derate to them as to any cell.
-* ``rst_n`` in function and ``tap_trst_n`` in every mode are bounded by a maximum delay that
-  ignores clock latency. A model can't hold such a bound, and its setup figure for these two
-  inputs is optimistic by the clock tree's latency (291 ps for ``rst_n`` at SS). Drive them as
-  the asynchronous resets described under Resets.
+* ``rst_n`` in function is bounded by a maximum delay that ignores clock latency. A model
+  can't hold such a bound, and its setup figure for this input is optimistic by the clock tree's
+  latency (291 ps at SS). Drive it as the asynchronous reset described under Resets.
 
 Checks
 ------

@@ -48,7 +48,8 @@ Clocks, resets and scan
    * - ``tap_trst_n``
      - in
      - 1
-     - TAP reset, active low, asynchronous.
+     - TAP reset, active low. Asserted asynchronously and released against TCK, as the
+       integration guide gives (Resets).
    * - ``scan_en``
      - in
      - 1
@@ -315,6 +316,7 @@ progress.
 
 The L2 must keep these rules, which the block relies on:
 
+* The L2 holds an offered transfer, unchanged, until it is taken.
 * Every transfer between a line write's first and last beats carries that write's next beat,
   so the three transfers after the write command all have ``l2_req_data`` high. Because of
   this rule, transfers that carry only a read can't use up the room that the block reserves
@@ -333,14 +335,16 @@ only when staging has room for its four beats and the command queue has room for
 for three reads that may ride on its later beats. Ready is therefore low whenever that room is
 missing, even for a transfer that would carry only a read. It is also low during a core reset,
 during a BIST hold or run, and while a waiting device access or a full pool has filled the
-queue.
+queue. With no line write open, the port takes at most two commands in four cycles, so one-beat
+device accesses move at most half a beat a cycle.
 
 IDs and AXI fields
 ------------------
 
 A normal line takes the ID
 ``h = addr[11:6] ^ addr[17:12] ^ addr[23:18] ^ addr[29:24] ^ addr[35:30] ^ {2'b00, addr[39:36]}``,
-with 63 replaced by 62. All device accesses take ID 63 on both channels.
+with 63 replaced by 62. All device accesses take ID 63 on both channels. Requests leave on AR
+and on AW in the order in which they were accepted.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +393,8 @@ Ready outputs
 
 ``axi_rready`` is high except during a core reset and a BIST run. R does not wait, because
 each outstanding read owns a slot with room for its line. ``axi_bready`` is high except during
-a core reset and a BIST run, and for a few cycles at a time while matched responses wait for
-the slot store's read port or while error and stray events are still owed to the counters.
+a core reset and a BIST run, and for at most three cycles at a time while matched responses
+wait for the slot store's read port.
 
 Responses
 =========
@@ -428,7 +432,8 @@ no other line comes between its beats. A device read returns one beat with
 ``l2_ret_last`` high and the whole 128-bit beat as received. Each core gets its reads, device
 reads included, in the order their commands were accepted. Among cores with a due line, the
 drain picks round-robin, and lines of four beats go out back to back. Two device reads of one
-core leave with at least one idle cycle between them.
+core leave with at least one cycle between them in which that core gets no beat. Other cores'
+beats may fill it.
 
 ``l2_wack_valid`` is high for one cycle per write, line or device, with the write's core and
 tag. Acknowledgements follow B order, and there is no other order among writes.
@@ -458,7 +463,8 @@ Registers
 =========
 
 The registers are 32 bits wide on the AHB-Lite port. Unmapped offsets read 0 with OKAY.
-Writes to read-only or unmapped offsets are ignored with OKAY.
+Writes to read-only or unmapped offsets are ignored with OKAY. ID, SLOT_LIMIT, unmapped offsets
+and ignored writes are answered with no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +523,10 @@ Writes to read-only or unmapped offsets are ignored with OKAY.
      - core
      - Stray R bursts plus stray B responses. A stray with an error counts here only.
 
-The counters are 32 bits and wrap. They and STATUS reset with the core only. A read slot
-leaves STATUS one cycle after the drain reads its line's last beat, and a write slot in the
-cycle after its acknowledgement.
+The counters are 32 bits and wrap. They and STATUS reset with the core only. An R burst and a B
+response that reach ERRORS or STRAYS in one cycle are both counted. A read slot leaves STATUS
+one cycle after the drain reads its line's last beat, and a write slot in the cycle after its
+acknowledgement.
 
 A read of a core-domain register crosses to the core by a request and acknowledge handshake
 and takes wait states (``ahb_hreadyout`` low). A write of SLOT_LIMIT completes at once in the
@@ -530,7 +537,11 @@ returns the new value.
 
 Any access to a core-domain register (STATUS or a counter, read or write) during a core reset
 ends with an ERROR response of two cycles, as AHB-Lite requires. So does a read whose value
-the core sampled while in reset. ID and SLOT_LIMIT are served normally.
+the core sampled while in reset. ID and SLOT_LIMIT are served normally. The fabric sees
+``rst_n`` through a two-stage synchronizer. An access whose address phase comes within three
+``fab_clk`` cycles after ``rst_n`` falls or rises is therefore handled as before the change.
+At the fall a write may end OKAY, and a read may be served or end with ERROR after its wait
+states. At the rise the access may still end with the ERROR.
 
 Core-register reads are served with ``clk`` at any rate from 2 MHz to the grade's core clock
 (800 MHz or 1 GHz), whatever its relation to ``fab_clk``. A read that a stopped or slower core
@@ -619,8 +630,8 @@ which is the march and three cycles after it, and not during the hold before it.
 are set at the end of a run. A start clears busy, done, pass and the fail bits. A start that
 arrives while a start is being served (hold or march) is ignored. An abort leaves running,
 done and pass at 0. Test-Logic-Reset, whether from ``tap_trst_n`` or from five TCK edges with
-TMS high, aborts a run. A TAP driver must not pass through it while a run is wanted. A
-Test-Logic-Reset while BIST is idle keeps the last results.
+TMS high, aborts a start being served, in its hold or its march. A TAP driver must not pass
+through it while a run is wanted. A Test-Logic-Reset while BIST is idle keeps the last results.
 
 To run BIST, shift MBIST_CTRL with 1 and poll MBIST_STATUS until done or busy is set. A run
 takes under a thousand core cycles.
@@ -629,9 +640,10 @@ The TAP and the BIST handshakes work with ``clk`` at any rate from stopped to th
 tester drives the TAP with the core clock gated off or in PLL bypass. While ``clk`` is stopped, a
 start waits and runs once ``clk`` runs. A Test-Logic-Reset is remembered until the core has taken
 it, so it aborts a run even when the TAP has left the state before a slow or stopped core clock
-could see it. A start that the core had not taken when the TAP reset came is cancelled, and the
-last results are kept. MBIST_STATUS is a copy that the core refreshes, so with ``clk`` stopped it
-reads as it stood when ``clk`` stopped.
+could see it. A start counts as taken from the first rising ``clk`` edge after its launch (one
+edge later in silicon). A Test-Logic-Reset before that edge cancels it, and the last results are
+kept. One after it aborts it. MBIST_STATUS is a copy that the core refreshes, so with ``clk``
+stopped it reads as it stood when ``clk`` stopped.
 
 Request channel at a start
 --------------------------
@@ -690,8 +702,9 @@ list or resource, or states that their order is free.
      - The complete bit is set in that cycle, and the drain can pick the line from the next
        cycle on.
    * - Slot store reads by the drain and by a B lookup in one cycle
-     - There is one read port, and the drain goes first. Matched B responses wait in a
-       two-entry queue, and ``axi_bready`` drops while it has no room.
+     - There is one read port. Matched B responses wait in a two-entry queue. The drain goes
+       first unless the queue is full, and then the B lookup goes first. ``axi_bready`` drops
+       while the queue has no room, for at most three cycles at a time.
    * - A slot store read and write of one word in one cycle (read slot n and write slot n
        share word n)
      - Not allowed. The design detects the address match and holds the write in a two-entry
@@ -738,13 +751,29 @@ list or resource, or states that their order is free.
    * - A core reset alone, in mid-traffic
      - All slots, lists, queues and staged beats are lost, and a BIST run is aborted.
        ``l2_req_ready``, ``axi_rready``, ``axi_bready`` and all valid outputs are low from
-       the fourth ``clk`` edge after ``rst_n`` falls to the second edge after it rises. The L2
+       the fourth ``clk`` edge after ``rst_n`` falls to the third edge after it rises. The L2
        and the interconnect are reset with the core. With nothing in flight,
        ``l2_req_ready`` rises within eight cycles after the reset ends, and the first
        transfer it takes is served normally. In the first few ``fab_clk`` cycles after the
        reset ends, the core's slot limit is ``SLOTS`` until the fabric value arrives.
    * - An AHB access during a core reset
-     - An access to STATUS or a counter ends with ERROR. ID and SLOT_LIMIT are served.
+     - An access to STATUS or a counter ends with ERROR. ID and SLOT_LIMIT are served. An
+       access within three ``fab_clk`` cycles after either edge of ``rst_n`` is handled as
+       Registers gives.
+   * - A core reset while the core captures the slot limit
+     - The core drops the value and asks for the limit again when it leaves reset, so the
+       fabric sends its current value again.
+   * - A BIST start during a core reset
+     - It waits and is served once the core leaves reset. It is taken at the third rising
+       ``clk`` edge after ``rst_n`` rises (one edge later in silicon), and then runs, or ends
+       as busy if a slot is then in use.
+   * - A Test-Logic-Reset during a core reset
+     - There is nothing to abort, because the reset clears the BIST sequencer. A start that
+       waits for the reset to end is cancelled.
+   * - A read of MBIST_STATUS during a core reset
+     - The core answers the TAP's status requests with the values that the reset gives, so
+       MBIST_STATUS reads 0 once such an answer has reached the TAP. The results of the last
+       run are lost.
    * - A fabric reset alone, in mid-traffic
      - The registers return to their reset values and traffic goes on. The slot limit
        becomes ``SLOTS``.
@@ -762,5 +791,6 @@ list or resource, or states that their order is free.
      - The TAP enters Test-Logic-Reset and a BIST run is aborted, with the macros returned to
        function and the request channel released. Traffic goes on.
    * - A TAP access in the first TCK cycle after ``tap_trst_n`` rises
-     - Served. The TAP leaves Test-Logic-Reset on the first rising edge with TMS low, and an
-       IR scan can start at once.
+     - Served, when the release is timed to TCK as the integration guide gives (Resets). The
+       TAP leaves Test-Logic-Reset on the first rising edge with TMS low, and an IR scan can
+       start at once.

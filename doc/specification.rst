@@ -123,8 +123,15 @@ Slots and lists
 
 Reads and writes each have a pool of ``SLOTS`` slots. A read keeps its slot until the drain
 has read the last beat of its line. A write keeps its slot until its acknowledgement is
-sent. At one line every four cycles in each direction, 128 slots cover a round trip of
-4 x 128 = 512 cycles each way, with reads and writes running at full rate together.
+sent. The round trip is a slot's life, from its request's acceptance at the west edge to the
+slot's release. At one line every four cycles in each direction, 128 slots cover a round trip
+of 4 x 128 = 512 cycles each way, with reads and writes running at full rate together.
+
+About 14 cycles of the round trip are the block's own. For a read they are 4 from acceptance to
+the AR handshake, 3 for the later beats of the R burst and 7 from the last R beat to the slot's
+release (see Pipeline and latencies). The rest is the AXI latency from the AR handshake to the
+first R beat, or from WLAST to B, which the integrator sets. The integration guide gives the
+rate against it (Speed grades).
 
 Each pool has a free map and one prefetched free slot. The prefetch picks the lowest free
 slot of the registered map one cycle ahead. Allocation is then a register read and not a
@@ -164,7 +171,11 @@ cycles without another line in between. A device read returns one beat. The slot
 returns to the free map one cycle after the drain reads its last beat.
 
 A write acknowledgement leaves once its B response is matched and its record (core and tag)
-has been read from the slot store. Acknowledgements follow B order.
+has been read from the slot store. Matched B responses wait for the slot store's read port in a
+queue of two entries. Acknowledgements follow B order.
+
+The R and B channels send their error and stray events to the counters separately, and ERRORS
+and STRAYS add both in one cycle. No response waits for the counters.
 
 Pipeline and latencies
 ======================
@@ -246,7 +257,9 @@ because read slot n and write slot n share word n (for example, the drain reads 
 read slot 5 while write slot 5 is allocated). Its writes therefore pass through a two-entry
 queue. The head is written in the next cycle unless the read port addresses the same word,
 and then it waits. Reads are not delayed, and allocation stalls only while both entries
-are held. The drain has the read port ahead of the B lookup.
+are held. The drain has the read port ahead of the B lookup, except while the queue of matched
+B responses is full. Device reads can make the drain pick in every cycle, and without that
+exception they would hold B responses back for as long as they last.
 
 Clocks and resets
 =================
@@ -275,7 +288,7 @@ none. The AHB-Lite slave takes ``fab_rst_n`` directly as a synchronous reset, be
 fabric releases it on a ``fab_clk`` edge. The first transfer after a fabric reset is then
 served. The TAP's flip-flops reset asynchronously from ``tap_trst_n``, as IEEE 1149.1
 requires, and the TAP is in a known state without TCK running. They stay off the scan
-chains.
+chains. The release of ``tap_trst_n`` is timed to TCK, as the integration guide gives (Resets).
 
 Each reset can be asserted alone, and no port accepts a transfer while the logic behind it
 is in reset.
