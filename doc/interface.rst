@@ -431,9 +431,10 @@ A read line is four beats in four consecutive cycles, with ``l2_ret_last`` on th
 no other line comes between its beats. A device read returns one beat with
 ``l2_ret_last`` high and the whole 128-bit beat as received. Each core gets its reads, device
 reads included, in the order their commands were accepted. Among cores with a due line, the
-drain picks round-robin, and lines of four beats go out back to back. Two device reads of one
-core leave with at least one cycle between them in which that core gets no beat. Other cores'
-beats may fill it.
+drain picks round-robin, and lines of four beats go out back to back. A device read may be
+followed by one cycle with no beat while matched B responses fill their queue (see Where
+requests meet). Two device reads of one core leave with at least one cycle between them in
+which that core gets no beat. Other cores' beats may fill it.
 
 ``l2_wack_valid`` is high for one cycle per write, line or device, with the write's core and
 tag. Acknowledgements follow B order, and there is no other order among writes.
@@ -703,8 +704,9 @@ list or resource, or states that their order is free.
        cycle on.
    * - Slot store reads by the drain and by a B lookup in one cycle
      - There is one read port. Matched B responses wait in a two-entry queue. The drain goes
-       first unless the queue is full, and then the B lookup goes first. ``axi_bready`` drops
-       while the queue has no room, for at most three cycles at a time.
+       first, except in the cycle after one of its picks while the queue is full, when the B
+       lookup goes first. ``axi_bready`` drops while the queue has no room, for at most three
+       cycles at a time.
    * - A slot store read and write of one word in one cycle (read slot n and write slot n
        share word n)
      - Not allowed. The design detects the address match and holds the write in a two-entry

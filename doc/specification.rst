@@ -257,9 +257,10 @@ because read slot n and write slot n share word n (for example, the drain reads 
 read slot 5 while write slot 5 is allocated). Its writes therefore pass through a two-entry
 queue. The head is written in the next cycle unless the read port addresses the same word,
 and then it waits. Reads are not delayed, and allocation stalls only while both entries
-are held. The drain has the read port ahead of the B lookup, except while the queue of matched
-B responses is full. Device reads can make the drain pick in every cycle, and without that
-exception they would hold B responses back for as long as they last.
+are held. The drain has the read port ahead of the B lookup, except in the cycle after one of
+its picks while the queue of matched B responses is full. Device reads can make the drain pick
+in every cycle, and without that exception they would hold B responses back for as long as they
+last. A pick after a line's last beat never waits, so lines still leave back to back.
 
 Clocks and resets
 =================

@@ -26,8 +26,8 @@ module drain #(
   output logic [1:0]   rob_rd_beat,
   input  logic [127:0] rob_rd_data,
 
-  // Slot store read of the tag at the first beat, left to the write acknowledgements while
-  // their queue is full
+  // Slot store read of the tag at the first beat, left to the write acknowledgements when
+  // their queue is full right after a pick
   input  logic         ack_full,
   output logic         store_busy,
   output logic         store_rd_valid,
@@ -101,9 +101,10 @@ module drain #(
   logic             last_read;
 
   // Pick among the cores with a due head, once the line in progress has read its last beat.
-  // A full queue of write acknowledgements takes the slot store's read port first, because
-  // device reads can pick in every cycle and would hold B responses back for as long.
-  assign can_pick      = (reads_left == 2'd0) && !ack_full;
+  // Right after a pick, a full queue of write acknowledgements takes the slot store's read port
+  // first, because device reads can pick in every cycle and would hold B responses back for as
+  // long. A pick after a line's last beat never waits, so lines still leave back to back.
+  assign can_pick      = (reads_left == 2'd0) && !(ack_full && pop_valid);
   assign store_busy    = can_pick && (core_due != '0);
   assign pick          = store_busy;
   assign upper_request = core_due & priority_mask;
