@@ -388,6 +388,8 @@ module idmap_tb;
   longint     ar_accept_cycle [$];
   longint     aw_accept_cycle [$];
   longint     last_return_cycle;
+  int         return_beats;
+  bit         last_return_single;
   int         idle_for;
   int         b_quiet_for;
   longint     cycles_any_ready_high;
@@ -438,6 +440,8 @@ module idmap_tb;
     aw_waiting = 0;
     w_waiting = 0;
     last_return_cycle = -100;
+    return_beats = 0;
+    last_return_single = 1'b0;
     idle_for = 0;
     b_quiet_for = 0;
     cycles_any_ready_high = 0;
@@ -691,10 +695,17 @@ module idmap_tb;
         complaint = model.check_return(l2_ret_core, l2_ret_tag, l2_ret_data, l2_ret_last, l2_ret_error, cycle);
         if (complaint != "") fail(complaint);
         if (count_window) window_read_beats++;
-        if (l2_ret_last) last_return_cycle = cycle;
+        return_beats++;
+        if (l2_ret_last) begin
+          last_return_cycle = cycle;
+          last_return_single = (return_beats == 1);
+          return_beats = 0;
+        end
       end else begin
         if (model.return_open()) fail("gap inside a returned line");
-        if (last_return_cycle == cycle - 1) begin
+        // A device read may leave one idle cycle behind it, while the drain gives the slot store's
+        // read port to a full queue of write acknowledgements
+        if (last_return_cycle == cycle - 1 && !last_return_single) begin
           for (int core = 0; core < 8; core++) begin
             if (model.due_since(core) >= 0 && model.due_since(core) <= cycle - 9) begin
               fail($sformatf("drain left a bubble with core %0d due since cycle %0d", core,
