@@ -786,7 +786,7 @@ each type. Each module holds these 24 cells:
      - Lockup latch, the chains' type
    * - ``ICGx1``
      - 1
-     - Clock gate, for new flip-flops that load under one condition
+     - Clock gate on a ``clk`` leaf, for new flip-flops
    * - ``INVx1``, ``BUFx2``
      - 2 each
      - Inverters and buffers
@@ -823,23 +823,19 @@ holds the bus. A metal fix must therefore clock a new flip-flop in one of two wa
 * From an ungated leaf of its clock, a net that reaches the clock pins of flip-flops or latches
   from the clock port through buffers and inverters alone. The register files' gates count as
   gates.
-* From the module's spare ``ICGx1``, with its clock pin on an ungated leaf, its enable on the new
-  logic's load condition and its test enable on ``scan_en``, as every gate of the core has.
+* From the module's spare ``ICGx1``, whose clock pin is already on an ungated ``clk`` leaf beside
+  the module, with its enable moved to the new logic's load condition and its test enable to
+  ``scan_en``, as every gate of the core has. Its enable and test enable are tied low, so it
+  passes no edge until then.
 
 ``make check-spares`` reports, for every module, the distance from its spare flip-flops to the
 nearest pin of an ungated leaf of ``clk``, ``fab_clk`` and ``tap_tck``, measured along the tracks.
-It fails when a module is more than 25 um from an ungated leaf of a clock that it serves, which
-is one with a register, gated or not, within 25 um of the module. The limit is the spare reach
+For ``clk``, the module's own spare gate counts as such a pin. It also checks that every free
+spare gate's clock pin is on an ungated ``clk`` net. It fails when a module is more than 25 um
+from an ungated leaf of a clock that it serves, which is one with a register, gated or not,
+within 25 um of the module. The limit is the spare reach
 of 16.5 um, which is up to 23.3 um along the tracks, with a little added. A 25 um stub adds about
 3.6 fF to the leaf and under 3 ps to the new flip-flop's clock.
-
-On revision B0's routed layouts the check fails on two modules in each grade: at 800 MHz
-``spare_0_1`` is 30.0 um and ``spare_5_1`` 39.3 um from the nearest ungated ``clk`` leaf, and at
-1 GHz ``spare_1_1`` is 27.1 um and ``spare_5_1`` 34.9 um. Nearly every register near them is
-behind a gate. A fix there takes its clock from that leaf all the same, which adds up to about
-5.7 fF to the leaf and under 5 ps to the new flip-flop's clock, and its hold must be checked. On
-the placed layouts the check passes, because before the tree is built every gate's clock pin
-sits on the one ungated clock net.
 
 Hand-off views
 ==============

@@ -3,7 +3,7 @@
 # Modules of one fixed mix stand on a grid over the rows. Its columns run along both core edges
 # and, at half the pitch of the north macro pairs, down the middle of each channel between them.
 # A grid point on a macro is dropped, and one in a halo moves to the nearest clear point within
-# half a pitch. Inputs are tied and outputs stay free. The gates are dont_touch, but the flops, the
+# half a pitch. Inputs are tied, apart from the clock gate's clock pin, and outputs stay free. The gates are dont_touch, but the flops, the
 # latch and the clock gate are not, because the clock tree builder stops on a dont_touch flop.
 set spare_pitch 20.0
 set spare_mix {SDFHx1 SDFHx1 INVx1 INVx1 BUFx2 BUFx2 HB1xp67 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33
@@ -128,6 +128,7 @@ proc spare_tie {name master} {
 }
 
 # Build and place each module
+set spare_clock_net [[$block findBTerm clk] getNet]
 set modules 0
 set moved 0
 set dropped 0
@@ -156,8 +157,9 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     incr index
     lassign [spare_tie ${prefix}_$index TIEHIx1_ASAP7_75t_R] high high_net
 
-    # Tie sequential and one-input cells low, and the inputs of wider gates high. The clock gate is
-    # sequential, so its clock, enable and test enable are all tied low and it never toggles.
+    # Tie sequential and one-input cells low, and the inputs of wider gates high. The clock gate's
+    # enable and test enable are tied low, but its clock pin joins clk, so that the tree builder
+    # hangs it on a leaf beside the module and a new flip-flop can take its clock from the gate.
     foreach inst $cells {
       set master [$inst getMaster]
       set inputs {}
@@ -168,7 +170,11 @@ for {set row 0} {$row < $grid_rows} {incr row} {
       }
       set net [expr {[$master isSequential] || [llength $inputs] == 1 ? $low_net : $high_net}]
       foreach pin $inputs {
-        [$inst findITerm $pin] connect $net
+        if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && $pin eq "CLK"} {
+          [$inst findITerm $pin] connect $spare_clock_net
+        } else {
+          [$inst findITerm $pin] connect $net
+        }
       }
       if {![$master isSequential]} {
         $inst setDoNotTouch 1

@@ -13,12 +13,13 @@ MIX = collections.Counter({
 })
 TIES = ("TIELOx1", "TIEHIx1")
 TIED_LOW = ("SDFHx1", "DLLx1", "ICGx1")
+# The spare gate's clock pin stands on a clk leaf, so that a new flip-flop can take its clock there
+GATE_CLOCK = ("ICGx1", "CLK", "clk")
 # The grid of about 20 um leaves every cell within about 15 um of a module. The modules along the
 # west and east edges stand 8.5 um inside the port strips, which adds about 1.5 um there.
 DISTANCE_LIMIT_UM = 16.5
-# A new flip-flop takes its clock from an ungated leaf or through the module's spare gate, whose
-# clock comes from such a leaf, so the stub runs from the module's spare flip-flop to a pin of the
-# leaf. The limit is the spare reach routed on two layers (16.5 um at 45 degrees is 23.3 um along
+# A new flip-flop takes its clock from an ungated leaf, where the stub runs from the module's spare
+# flip-flop to a pin of the leaf, or from the module's spare gate, whose clock pin is on such a leaf. The limit is the spare reach routed on two layers (16.5 um at 45 degrees is 23.3 um along
 # the tracks) and a little more. At the clock wire's 0.145 fF and 51 ohm per um, 25 um adds about
 # 3.6 fF to the leaf and under 3 ps to the new flip-flop's clock.
 LEAF_LIMIT_UM = 25.0
@@ -160,6 +161,7 @@ def main():
     used = collections.Counter()
     free = collections.Counter()
     used_names = set()
+    spare_gates = {}
     for key, cells in sorted(modules.items()):
         tie_nets = {net_of.get((name, pin)) for name, master in cells.items() if kind(master) in TIES
                     for pin in masters[master]["outputs"]}
@@ -177,6 +179,9 @@ def main():
                 continue
             free[kind(master)] += 1
             for pin in masters[master]["inputs"]:
+                if (kind(master), pin) == GATE_CLOCK[:2]:
+                    spare_gates[key] = (name, net_of.get((name, pin)))
+                    continue
                 if net_of.get((name, pin)) not in tie_nets:
                     problems.append(f"{name}/{pin} of a free spare is not tied in its module")
                 elif kind(master) in TIED_LOW and net_of.get((name, pin)) not in low_nets:
@@ -302,6 +307,16 @@ def main():
         leaf_count[found] += 1
         leaf_points[found].extend(centre(inst) for inst, pin in pins
                                   if inst in components and components[inst][1] is not None)
+    # Each free spare gate's clock pin must be on an ungated leaf of clk
+    gate_clock = {}
+    for key, (name, net) in sorted(spare_gates.items()):
+        found = clock_source(net) if net else None
+        if found == (GATE_CLOCK[2], False):
+            gate_clock[key] = name
+        else:
+            problems.append(f"the clock pin of spare gate {name} is on {net}, no ungated {GATE_CLOCK[2]} net")
+    print(f"spares: {len(gate_clock)} of {len(spare_gates)} free spare gates clocked from an ungated "
+          f"{GATE_CLOCK[2]} net")
     print("spares: register clock leaves: " + ", ".join(
         f"{clock} {leaf_count[(clock, False)]} ungated and {leaf_count[(clock, True)]} gated" for clock in CLOCKS))
     for clock in CLOCKS:
@@ -312,7 +327,8 @@ def main():
     # module is judged for a clock when a register of that clock stands within the limit of it.
     def nearest(flops, points):
         return min((abs(x - px) + abs(y - py) for x, y in flops for px, py in points), default=math.inf)
-    print("spares: distance from each module's spare flip-flops to the nearest pin of an ungated leaf, um")
+    print("spares: distance from each module's spare flip-flops to the nearest pin of an ungated leaf, um;")
+    print(f"spares: for {GATE_CLOCK[2]}, the module's own spare gate counts as such a pin (marked g where nearer)")
     print("spares:   module       " + "".join(f"{clock:>10s}" for clock in CLOCKS))
     worst_leaf = {clock: (0.0, None) for clock in CLOCKS}
     for key, cells in sorted(modules.items()):
@@ -323,12 +339,18 @@ def main():
         columns = ""
         for clock in CLOCKS:
             ungated = nearest(flops, leaf_points[(clock, False)])
+            mark = ""
+            if clock == GATE_CLOCK[2] and key in gate_clock:
+                through_gate = nearest(flops, [centre(gate_clock[key])])
+                if through_gate < ungated:
+                    ungated, mark = through_gate, "g"
             served = min(ungated, nearest(flops, leaf_points[(clock, True)])) <= LEAF_LIMIT_UM
-            columns += f"{ungated:10.1f}" if served else f"{f'({ungated:.1f})':>10s}"
+            columns += f"{f'{ungated:.1f}{mark}':>10s}" if served else f"{f'({ungated:.1f}{mark})':>10s}"
             if served and ungated > worst_leaf[clock][0]:
                 worst_leaf[clock] = (ungated, module)
             if served and ungated > LEAF_LIMIT_UM:
-                problems.append(f"module {module} is {ungated:.1f} um from the nearest ungated {clock} leaf")
+                problems.append(f"module {module} is {ungated:.1f} um from the nearest ungated {clock} leaf"
+                                + (" and its spare gate" if clock == GATE_CLOCK[2] else ""))
         print(f"spares:   {module:12s} {columns}")
     print(f"spares: in parentheses, no register of the clock within {LEAF_LIMIT_UM:.1f} um, so not judged")
     print("spares: farthest judged " + ", ".join(
