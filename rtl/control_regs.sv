@@ -418,13 +418,17 @@ module control_regs #(
       .gated_clk   (counter_clk[index])
     );
 
+    logic [31:0] count_entry;
+
     always_ff @(posedge counter_clk[index]) begin
       if (!rst_n) begin
-        counter[index] <= 32'd0;
+        count_entry <= 32'd0;
       end else if (increment[index] != 2'd0) begin
-        counter[index] <= counter[index] + 32'(increment[index]);
+        count_entry <= count_entry + 32'(increment[index]);
       end
     end
+
+    assign counter[index] = count_entry;
   end
 
 endmodule

@@ -279,6 +279,9 @@ module drain #(
 
   // Keep the kind of each core's head, so a pick knows the line length at once
   for (genvar c = 0; c < CORES; c++) begin : g_core
+    logic [6:0] head_entry;
+    logic [6:0] tail_entry;
+
     always_ff @(posedge core_clk[c]) begin
       if (refresh_valid && refresh_core == 3'(c)) begin
         core_device[c] <= line_device[refresh_head];
@@ -290,25 +293,32 @@ module drain #(
 
     always_ff @(posedge core_clk[c]) begin
       if (pop_valid && !pop_last && line_core == 3'(c)) begin
-        core_head[c] <= pop_successor;
+        head_entry <= pop_successor;
       end
       if (append_valid && append_fresh && append_core == 3'(c)) begin
-        core_head[c] <= append_slot;
+        head_entry <= append_slot;
       end
       if (append_valid && append_core == 3'(c)) begin
-        core_tail[c] <= append_slot;
+        tail_entry <= append_slot;
       end
     end
+
+    assign core_head[c] = head_entry;
+    assign core_tail[c] = tail_entry;
   end
 
   // Link each slot to its successor, and track its line: kind at allocation, complete and
   // error at its last beat
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [6:0] next_entry;
+
     always_ff @(posedge slot_clk[s / 8]) begin
       if (append_valid && core_nonempty[append_core] && core_tail[append_core] == 7'(s)) begin
-        core_next[s] <= append_slot;
+        next_entry <= append_slot;
       end
     end
+
+    assign core_next[s] = next_entry;
 
     always_ff @(posedge slot_clk[s / 8]) begin
       if (!rst_n) begin

@@ -74,11 +74,15 @@ module output_queue #(
       .gated_clk   (entry_clk[index])
     );
 
+    logic [WIDTH-1:0] data_entry;
+
     always_ff @(posedge entry_clk[index]) begin
       if (in_valid && tail == 1'(index)) begin
-        entry[index] <= in_data;
+        data_entry <= in_data;
       end
     end
+
+    assign entry[index] = data_entry;
   end
 
   // Open the output register's gate for a queued entry or an input. The ready is left out,

@@ -115,17 +115,25 @@ module read_response (
   end
 
   for (genvar id = 0; id < IDS; id++) begin : g_burst_state
+    logic [1:0] beat_entry;
+    logic       stray_entry;
+    logic       error_entry;
+
     always_ff @(posedge burst_clk[id / IDS_PER_GATE]) begin
       if (!rst_n) begin
-        beat_count[id]  <= 2'd0;
-        stray_burst[id] <= 1'b0;
-        error_burst[id] <= 1'b0;
+        beat_entry  <= 2'd0;
+        stray_entry <= 1'b0;
+        error_entry <= 1'b0;
       end else if (r_valid && r_id == 6'(id)) begin
-        beat_count[id]  <= (matched && !r_last) ? beat + 2'd1 : 2'd0;
-        stray_burst[id] <= stray && !r_last;
-        error_burst[id] <= matched && !r_last && burst_error;
+        beat_entry  <= (matched && !r_last) ? beat + 2'd1 : 2'd0;
+        stray_entry <= stray && !r_last;
+        error_entry <= matched && !r_last && burst_error;
       end
     end
+
+    assign beat_count[id]  = beat_entry;
+    assign stray_burst[id] = stray_entry;
+    assign error_burst[id] = error_entry;
   end
 
   // Register the beat for the reorder buffer write

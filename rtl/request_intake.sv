@@ -264,17 +264,33 @@ module request_intake #(
       .gated_clk   (entry_clk[entry])
     );
 
+    logic        write_entry;
+    logic        device_entry;
+    logic [5:0]  id_entry;
+    logic [39:0] addr_entry;
+    logic [2:0]  size_entry;
+    logic [2:0]  core_entry;
+    logic [4:0]  tag_entry;
+
     always_ff @(posedge entry_clk[entry]) begin
       if (west_cmd && queue_tail == POINTER_BITS'(entry)) begin
-        queue_write[entry]  <= west_write;
-        queue_device[entry] <= west_device;
-        queue_id[entry]     <= decoded_id;
-        queue_addr[entry]   <= decoded_addr;
-        queue_size[entry]   <= decoded_size;
-        queue_core[entry]   <= west_core;
-        queue_tag[entry]    <= west_tag;
+        write_entry  <= west_write;
+        device_entry <= west_device;
+        id_entry     <= decoded_id;
+        addr_entry   <= decoded_addr;
+        size_entry   <= decoded_size;
+        core_entry   <= west_core;
+        tag_entry    <= west_tag;
       end
     end
+
+    assign queue_write[entry]  = write_entry;
+    assign queue_device[entry] = device_entry;
+    assign queue_id[entry]     = id_entry;
+    assign queue_addr[entry]   = addr_entry;
+    assign queue_size[entry]   = size_entry;
+    assign queue_core[entry]   = core_entry;
+    assign queue_tag[entry]    = tag_entry;
   end
 
   // Load the allocation stage

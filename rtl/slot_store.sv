@@ -85,13 +85,21 @@ module slot_store (
       .gated_clk   (pending_clk[t])
     );
 
+    logic [6:0] slot_entry;
+    logic       high_entry;
+    logic [7:0] record_entry;
+
     always_ff @(posedge pending_clk[t]) begin
       if (wr_valid && tail == 1'(t)) begin
-        pending_slot[t]   <= wr_slot;
-        pending_high[t]   <= wr_high;
-        pending_record[t] <= wr_record;
+        slot_entry   <= wr_slot;
+        high_entry   <= wr_high;
+        record_entry <= wr_record;
       end
     end
+
+    assign pending_slot[t]   = slot_entry;
+    assign pending_high[t]   = high_entry;
+    assign pending_record[t] = record_entry;
   end
 
   // Accept a record only while a pending entry is free after this cycle's write

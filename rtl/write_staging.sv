@@ -85,12 +85,18 @@ module write_staging (
 
   // Keep strobes and the last flag in flops beside the data macros
   for (genvar w = 0; w < WORDS; w++) begin : g_strobe_word
+    logic [15:0] strobe_entry;
+    logic        last_entry;
+
     always_ff @(posedge strobe_clk[w / 4]) begin
       if (in_valid && write_pointer == 6'(w)) begin
-        strobe_store[w] <= in_strb;
-        last_store[w]   <= in_last;
+        strobe_entry <= in_strb;
+        last_entry   <= in_last;
       end
     end
+
+    assign strobe_store[w] = strobe_entry;
+    assign last_store[w]   = last_entry;
   end
 
   always_ff @(posedge clk) begin
