@@ -146,15 +146,19 @@ check-slvt:
 hold-causes:
 	HOLD_DEF=$(FINAL_DEF) openroad -no_splash -threads 1 -exit scripts/hold_causes.tcl | grep '^hold_causes'
 
-# RTL with each clock gate taken as a wire, proved equal register by register to revision A1's
-# RTL (the commit that took in its read time-out), outside CI
+# Revision B0's RTL (release 1.3) with each clock gate taken as a wire, proved equal register by
+# register to revision A1's RTL (the commit that took in its read time-out), outside CI. Both
+# sides come from their commits, since later revisions change behaviour at the ports.
 RTL_REFERENCE := c7986fa
+RTL_GATED := 05e5ac0
 RTL_EQUIVALENCE_DIR := $(BUILD)/rtl_equivalence
 rtl-equivalence:
-	rm -rf $(RTL_EQUIVALENCE_DIR) && mkdir -p $(RTL_EQUIVALENCE_DIR)/reference
+	rm -rf $(RTL_EQUIVALENCE_DIR) && mkdir -p $(RTL_EQUIVALENCE_DIR)/reference $(RTL_EQUIVALENCE_DIR)/gated
 	git archive $(RTL_REFERENCE) rtl | tar -x -C $(RTL_EQUIVALENCE_DIR)/reference
+	git archive $(RTL_GATED) rtl | tar -x -C $(RTL_EQUIVALENCE_DIR)/gated
 	python3 scripts/rtl_equivalence.py --out $(RTL_EQUIVALENCE_DIR) --models $(GATE_MODELS) \
-	  --reference $(RTL_EQUIVALENCE_DIR)/reference/rtl/*.sv --rtl $(RTL_FILES) 2>&1 | tee $(RTL_EQUIVALENCE_DIR)/result.txt
+	  --reference $(RTL_EQUIVALENCE_DIR)/reference/rtl/*.sv --rtl $(RTL_EQUIVALENCE_DIR)/gated/rtl/*.sv 2>&1 \
+	  | tee $(RTL_EQUIVALENCE_DIR)/result.txt
 
 # Protocol models, outside CI
 model:
