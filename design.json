@@ -20,10 +20,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=ordering", "+test=device",
-                 "+test=errors", "+test=deadlock", "+test=resets",
-                 "+test=registers +stuck_macro=u_rob_5,127,41,1",
-                 "+test=mbist", "+test=collisions", "+test=random", "+test=tck"]
+    "plusargs": ["+test=workload", "+test=ordering", "+test=device", "+test=errors",
+                 "+test=resets", "+test=registers +stuck_macro=u_rob_5,127,41,1",
+                 "+test=mbist", "+test=collisions", "+test=random", "+test=tck",
+                 "+test=backpressure", "+test=bist_in_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/idmap_ref.sv",

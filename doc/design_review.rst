@@ -31,7 +31,7 @@ Findings of the first review
      - Command queue after the west register. A beat of an accepted write is never refused,
        and a write is accepted only with staging room for four beats and queue room for itself
        and three riding reads.
-     - ``deadlock``, with a slave that serves one transaction at a time and holds ARREADY
+     - ``collisions``, with a slave that serves one transaction at a time and holds ARREADY
        until WLAST, reads riding on every beat, and a watchdog
    * - DR-02
      - high
@@ -60,7 +60,7 @@ Findings of the first review
        slot and holds the channel, so the write never completes.
      - The data lane does not wait for a slot (DR-01's queue). The limit is clamped to 1 to
        ``SLOTS``.
-     - ``deadlock``, limit set to 1 between a write's command and its second beat
+     - ``collisions``, limit set to 1 between a write's command and its second beat
    * - DR-06
      - high
      - With TCK parked and TRST low, a TAP reset through a TCK synchronizer left the TAP and
@@ -147,7 +147,7 @@ Cases of the second review
        for its riding reads.
      - Settled by an L2 rule: every transfer between a line write's first and last beats
        carries its next beat.
-     - The bench's L2 driver asserts the rule in all runs. ``deadlock``
+     - The bench's L2 driver asserts the rule in all runs. ``collisions``
    * - (3)
      - medium
      - A fabric reset while the core captures the slot limit could give the core a mixed

@@ -442,7 +442,7 @@ tag. Acknowledgements follow B order, and there is no other order among writes.
 Latencies
 =========
 
-The bounds hold without contention. The bench's latency run measures them as follows.
+The bounds hold without contention. The bench's ``device`` run measures them as follows.
 
 .. list-table::
    :header-rows: 1

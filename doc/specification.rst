@@ -181,7 +181,7 @@ Pipeline and latencies
 ======================
 
 The two fixed latencies are those that the L2's credits assume. They hold without
-contention and are measured by the bench's latency run, which counts clock edges as the
+contention and are measured by the bench's ``device`` run, which counts clock edges as the
 interface specification defines.
 
 .. list-table:: Request path

@@ -18,9 +18,9 @@ every port from bench models:
   its own transfers,
 * an AXI4 slave with a memory of configurable latency, random ready stalls, out-of-order
   responses across IDs, interleaved R beats, error and stray injection, a mode that serves
-  one transaction at a time and holds ARREADY until WLAST, a hold that parks the reads it
-  has taken without answering them, and a device model with a read-to-clear register at
-  offset 8,
+  one transaction at a time and holds ARREADY until WLAST, holds that park the reads it has
+  taken without answering them (all of them, or the line reads alone) and that keep B
+  responses back, and a device model with a read-to-clear register at offset 8,
 * an AHB-Lite master on ``fab_clk``,
 * a TAP driver on ``tap_tck`` that samples TDO on the rising edge, with TCK that the bench can
   park low between any two edges,
@@ -87,28 +87,21 @@ Runs
        each slot close to 500 cycles. It measures throughput over a steady window and gives
        the activity for power (DR-02, DR-12).
      - ``read_beats_per_cycle``, ``write_beats_per_cycle``, at least 0.99 each
-   * - ``latency``
-     - The request and return latencies without contention.
-     - ``request_latency_cycles`` at most 4, ``return_latency_cycles`` at most 6
    * - ``ordering``
      - R beats of different IDs interleaved, responses out of order across IDs, per-core
        return order, same-line order, and random AXI ready stalls with no request lost or
        duplicated (DR-11).
      -
    * - ``device``
-     - Device order both ways with AWREADY or ARREADY held low for 20 cycles (DR-03), strobes
-       to ARADDR and ARSIZE against the read-to-clear register (DR-04), and device accesses
-       that wait.
-     -
+     - First the request and return latencies of lone reads, line writes and device accesses
+       without contention. Then device order both ways with AWREADY or ARREADY held low for 20
+       cycles (DR-03), strobes to ARADDR and ARSIZE against the read-to-clear register
+       (DR-04), and device accesses that wait.
+     - ``request_latency_cycles`` at most 4, ``return_latency_cycles`` at most 6
    * - ``errors``
      - Error responses, stray bursts 2 cycles before, at and after a read on their ID is
        allocated (DR-09), strays presented at the AR or AW handshake edge (M-2), and the
        ERRORS and STRAYS counters.
-     -
-   * - ``deadlock``
-     - The slave that holds ARREADY until WLAST, with reads riding on every write beat
-       (DR-01), and the slot limit set to 1 between a line write's command and its second
-       beat (DR-05).
      -
    * - ``resets``
      - Each reset alone in mid-traffic, and an access in the first cycle after each ends
@@ -137,7 +130,9 @@ Runs
    * - ``collisions``
      - Slot store reads and writes meeting on one word (drain against allocation and B lookup
        against allocation, case 5), a freed slot chosen again, and an append and a pop on a
-       one-entry list.
+       one-entry list. Then the slave that holds ARREADY until WLAST, with reads riding on
+       every write beat (DR-01), the slot limit set to 1 between a line write's command and
+       its second beat (DR-05), and riders reserved behind a device read that waits.
      -
    * - ``random``
      - Long random mixed traffic with random stalls and slot-limit changes, against the
@@ -154,9 +149,42 @@ Runs
        TMS during a run, alone or cutting a status scan, aborts it. The next start then runs once
        and passes.
      -
+   * - ``backpressure``
+     - B responses against a drain that picks in every cycle. The slave holds every R and B
+       while 120 device reads, for cores 0 to 7 in turn, and 30 line writes reach it (fewer
+       device reads if ``SLOTS`` is smaller). It then returns the reads in issue order, one
+       single-beat burst a cycle, and offers a B every cycle from five cycles later. This
+       runs once with OKAY and once with SLVERR on every R and B. Eight stray R bursts and
+       eight stray B responses follow, one a cycle on each channel. Last, one line read per
+       core is held with 11 device reads behind it and released while 40 writes get their B
+       responses. ERRORS and STRAYS are read after each part, so an R and a B event in one
+       cycle must both count.
+     - Longest stretch of ``axi_bready`` low, at most 3 cycles, in each part
+   * - ``bist_in_reset``
+     - A BIST start made during a core reset. With ``rst_n`` low, the TAP loads MBIST_CTRL,
+       shifts a 1 through Update-DR and spends four TCK cycles in Run-Test/Idle. 1,000 ``clk``
+       cycles after ``rst_n`` rises, MBIST_STATUS is polled every 40 TCK cycles, at most 40
+       times, as the integration guide's Running BIST describes. With no slot in use, the
+       poll must end with done and pass after exactly one run, which held ``l2_req_ready``
+       low. Busy fails the run. The same start is then made with ``rst_n`` released at each
+       ``clk`` cycle from 8 before to 6 after the TCK edge that launches it, and each is polled
+       and judged alike.
+     -
 
 Every run also checks that a transfer carrying a beat of an accepted line write is never
-refused, through BIST starts included.
+refused, through BIST starts included. It also bounds ``axi_bready`` as the interface
+specification does (Ready outputs). Outside a core reset and the bench's BIST windows it may be
+low for at most three cycles in a row, and a run fails with the length of each longer stretch.
+A core reset counts here from the fall of ``rst_n`` to the fifth ``clk`` edge after it rises.
+Each run prints its longest stretch at its end.
+
+The ``backpressure`` and ``bist_in_reset`` runs fail on revision B0's RTL as released (commit
+841403f) at 1.25 and 1.0 ns, in the sign-off command's simulator and in the project's own.
+There ``axi_bready`` stays low for 118 cycles in the first two parts of ``backpressure`` and 89
+in the last, and MBIST_STATUS reads 0000 at all 40 polls. With only the drain's change of the
+current RTL, the SLVERR part and the strays still fail (118 and 10 cycles). Counters that add
+one R or B event a cycle instead of both fail the counter checks, and a slot check that leaves
+reset at 'in use' makes ``bist_in_reset`` read busy.
 
 The three parts of ``tck`` were each seen to fail in the project's simulator on a copy of the
 RTL with one fault: a BIST engine that ignores the TAP's reset failed the TRST part (MBIST_STATUS
@@ -292,7 +320,7 @@ Each counterexample of the protocol models is a test case:
    * - Rider reservation
      - A device read waiting for an outstanding device write while a line write is accepted
        with three riding reads. Every beat is accepted and every request completes.
-     - ``deadlock``
+     - ``collisions``
 
 Own scripts
 ===========
@@ -689,7 +717,7 @@ Closed gate check
 bench (``scripts/gate_check.sv``). It runs the RTL with every gate taken as a wire, so each
 register is clocked as in A1, and at each edge at which the gate's enable and test enable are both
 low it requires the register's value after the edge to equal its value before it. Every run of
-the locked testbench (12 runs) runs at 1.25 ns and at 1.0 ns. A run passes when its last bench
+the testbench (12 runs) runs at 1.25 ns and at 1.0 ns. A run passes when its last bench
 line is ``BENCH PASS``, no ``GATE FAIL`` is printed and its summary counts no change while closed.
 A missing summary, a crash or an empty register list fails the check. ``make signoff`` runs it.
 

@@ -5,6 +5,9 @@ package idmap_ref;
   localparam int REQUEST_LATENCY_MAX = 4;
   localparam int RETURN_LATENCY_MAX  = 6;
 
+  // Longest stretch of axi_bready low outside a core reset and a BIST run, in core cycles
+  localparam int BREADY_LOW_MAX = 3;
+
   // Device accesses share one ID on both channels
   localparam bit [5:0] DEVICE_ID = 6'd63;
 

@@ -71,6 +71,8 @@ module axi_slave (
   bit  hold_ar;
   bit  hold_aw;
   bit  hold_r;
+  bit  hold_b;
+  bit  park_lines;
   bit  ar_with_stray;
   bit  aw_with_stray;
   bit  hold_w;
@@ -78,6 +80,7 @@ module axi_slave (
   bit  interleave;
   int  read_error_pct;
   int  write_error_pct;
+  bit  slverr_only;
   bit  exokay;
   bit  serial;
   bit  memory_data;
@@ -106,7 +109,8 @@ module axi_slave (
   typedef enum logic [1:0] {SERIAL_IDLE, SERIAL_READ, SERIAL_WRITE} serial_state_t;
   serial_state_t serial_state;
 
-  initial begin
+  // Return every setting to its value at time 0
+  function automatic void defaults();
     read_latency = 8;
     read_jitter = 0;
     write_latency = 8;
@@ -117,6 +121,8 @@ module axi_slave (
     hold_ar = 0;
     hold_aw = 0;
     hold_r = 0;
+    hold_b = 0;
+    park_lines = 0;
     ar_with_stray = 0;
     aw_with_stray = 0;
     hold_w = 0;
@@ -124,10 +130,15 @@ module axi_slave (
     interleave = 0;
     read_error_pct = 0;
     write_error_pct = 0;
+    slverr_only = 0;
     exokay = 0;
     serial = 0;
     memory_data = 0;
     clear_addr = '1;
+  endfunction
+
+  initial begin
+    defaults();
     cycle = 0;
     failures = 0;
     current_read = null;
@@ -175,7 +186,9 @@ module axi_slave (
   endfunction
 
   function automatic bit [1:0] bad_resp();
-    return $urandom_range(0, 1) ? 2'b10 : 2'b11;
+    bit [1:0] resp;
+    resp = $urandom_range(0, 1) ? 2'b10 : 2'b11;
+    return slverr_only ? 2'b10 : resp;
   endfunction
 
   function automatic int latency(int base, int jitter);
@@ -241,7 +254,8 @@ module axi_slave (
            !rvalid && !bvalid;
   endfunction
 
-  // Pick the next R burst: per-ID order always, across IDs in order or at random
+  // Pick the next R burst: per-ID order always, across IDs in order or at random. With
+  // park_lines set, a line read that has not begun waits and holds back later reads on its ID.
   function automatic read_job pick_read();
     read_job candidates [$];
     bit [63:0] blocked;
@@ -258,7 +272,7 @@ module axi_slave (
       job = reads[i];
       if (job.started) begin
         candidates.push_back(job);
-      end else begin
+      end else if (!(park_lines && !job.stray && job.beats > 1)) begin
         if (!blocked[job.id] && job.due <= cycle && (reorder || !oldest_seen)) candidates.push_back(job);
         oldest_seen = 1;
       end
@@ -423,10 +437,10 @@ module axi_slave (
         end
       end
 
-      // Present a B
+      // Present a B, none while hold_b is set
       stray_response = 0;
       if (!(bvalid && !bready)) begin
-        next_write = pick_write();
+        next_write = hold_b ? null : pick_write();
         if (next_write != null) begin
           current_write = next_write;
           stray_response = next_write.stray;

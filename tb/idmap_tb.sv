@@ -392,6 +392,11 @@ module idmap_tb;
   bit         last_return_single;
   int         idle_for;
   int         b_quiet_for;
+  bit         b_quiet_failed;
+  bit         ack_late_failed;
+  int         bready_low_run;
+  int         bready_low_longest;
+  int         bready_low_release;
   longint     cycles_any_ready_high;
   int         strays_at_handshake;
   bit [4:0]   payload_seen;
@@ -444,6 +449,11 @@ module idmap_tb;
     last_return_single = 1'b0;
     idle_for = 0;
     b_quiet_for = 0;
+    b_quiet_failed = 0;
+    ack_late_failed = 0;
+    bready_low_run = 0;
+    bready_low_longest = 0;
+    bready_low_release = 0;
     cycles_any_ready_high = 0;
     strays_at_handshake = 0;
     payload_seen = 0;
@@ -550,6 +560,10 @@ module idmap_tb;
       end
     end
 
+    // Measure stretches of axi_bready low outside a core reset and BIST
+    if (core_live && !bist_window && high_edges > 4 && axi_bready !== 1'b1) bready_low_run++;
+    else close_bready_stretch();
+
     if (core_live && !quiet) begin
       if ($isunknown({l2_req_ready, l2_ret_valid, l2_wack_valid, axi_arvalid, axi_awvalid, axi_wvalid,
                       axi_rready, axi_bready})) begin
@@ -595,8 +609,11 @@ module idmap_tb;
       if (!bist_window && high_edges > 4 && axi_rready !== 1'b1) fail("axi_rready low outside reset and BIST");
       if (axi_bvalid && axi_bready) b_quiet_for = 0;
       else b_quiet_for++;
-      if (!bist_window && b_quiet_for > 16 && high_edges > 4 && axi_bready !== 1'b1) begin
+      // Report once for each stretch of axi_bready low
+      if (axi_bready === 1'b1) b_quiet_failed = 0;
+      if (!bist_window && b_quiet_for > 16 && high_edges > 4 && axi_bready !== 1'b1 && !b_quiet_failed) begin
         fail("axi_bready low with the B intake empty");
+        b_quiet_failed = 1;
       end
 
       // R and B ahead of AR and AW: a slot counts as issued only from the edge after its handshake
@@ -746,8 +763,12 @@ module idmap_tb;
         complaint = model.check_ack(l2_wack_core, l2_wack_tag, l2_wack_error);
         if (complaint != "") fail(complaint);
       end
+      // Report once until the acknowledgements catch up
       if (model.ack_expected.size() > 0 && cycle - model.ack_expected[0].due_cycle > 64) begin
-        fail("acknowledgement not sent within 64 cycles of its B");
+        if (!ack_late_failed) fail("acknowledgement not sent within 64 cycles of its B");
+        ack_late_failed = 1;
+      end else begin
+        ack_late_failed = 0;
       end
 
       // Slot limit, once the value has crossed and the pools have come under it
@@ -780,6 +801,17 @@ module idmap_tb;
       if (count_window) window_cycles++;
     end
   end
+
+  // Judge a stretch of axi_bready low that has just ended
+  function automatic void close_bready_stretch();
+    if (bready_low_run > bready_low_longest) bready_low_longest = bready_low_run;
+    if (bready_low_run > bready_low_release) bready_low_release = bready_low_run;
+    if (bready_low_run > BREADY_LOW_MAX) begin
+      fail($sformatf("axi_bready low for %0d cycles in a row outside a core reset and BIST, over %0d", bready_low_run,
+                     BREADY_LOW_MAX));
+    end
+    bready_low_run = 0;
+  endfunction
 
   // A payload held while its valid is low, from its first valid after a reset
   function automatic void check_held(input int index, input logic valid, input logic [144:0] value,
@@ -3068,6 +3100,219 @@ module idmap_tb;
     check_counters("after random traffic");
   endtask
 
+  // Wait until the queued requests and their write data have all reached the slave
+  task automatic wait_at_slave(input int reads, input int writes, input string what);
+    int spent;
+    spent = 0;
+    while (!(u_l2.idle() && model.reads_at_slave() == reads && model.writes_at_slave() == writes &&
+             model.w_expected.size() == 0) && spent < 3000) begin
+      @(posedge clk);
+      spent++;
+    end
+    if (spent >= 3000) begin
+      fail($sformatf("%s: %0d reads and %0d writes at the slave, where %0d and %0d must be", what,
+                     model.reads_at_slave(), model.writes_at_slave(), reads, writes));
+    end
+  endtask
+
+  // Follow a release until the traffic has drained, counting the cycles in which a B is offered
+  // while the west return is busy
+  task automatic follow_release(input int writes, input string what);
+    int offered;
+    int spent;
+    offered = 0;
+    spent = 0;
+    while (!(model.idle() && u_slave.idle()) && spent < 5000) begin
+      @(posedge clk);
+      spent++;
+      if (axi_bvalid && l2_ret_valid) offered++;
+    end
+    drain(500, what);
+    note($sformatf("%s: axi_bready low for at most %0d cycles in a row, a B offered in %0d cycles of returns",
+                   what, bready_low_release, offered));
+    if (offered < writes / 2) fail($sformatf("%s: a B offered in only %0d cycles of returns", what, offered));
+  endtask
+
+  // Hold device reads at the slave, then release them one single-beat R a cycle in issue order
+  // while the line writes queued among them get a B every cycle
+  task automatic device_read_stream(input int reads, input bit errors, input string what);
+    int writes;
+    writes = reads / 4;
+    u_slave.read_latency = 0;
+    u_slave.write_latency = 0;
+    u_slave.slverr_only = 1;
+    u_slave.read_error_pct = errors ? 100 : 0;
+    u_slave.write_error_pct = errors ? 100 : 0;
+    u_slave.hold_r = 1;
+    u_slave.hold_b = 1;
+
+    // Queue device reads for each core in turn, with a line write after every fourth
+    for (int i = 0; i < reads; i++) begin
+      void'(u_l2.device_read(3'(i), device_address(), u_l2.random_strobes()));
+      if (i % 4 == 3) void'(u_l2.line_write(3'(i / 4), random_line()));
+    end
+    wait_at_slave(reads, writes, what);
+
+    // Release R at the next edge and B five cycles later
+    bready_low_release = 0;
+    u_slave.hold_r = 0;
+    cycles(5);
+    u_slave.hold_b = 0;
+    follow_release(writes, what);
+    u_slave.read_error_pct = 0;
+    u_slave.write_error_pct = 0;
+  endtask
+
+  // Check axi_bready against a drain that can pick in every cycle, and ERRORS and STRAYS with R
+  // and B events in one cycle
+  task automatic run_backpressure();
+    int reads;
+    int device_before;
+
+    // Stream 120 device reads among 30 line writes, fewer reads if SLOTS is smaller
+    reads = (slots_reset < 120) ? slots_reset : 120;
+    device_read_stream(reads, 0, "device reads with OKAY");
+    check_counters("after device reads with OKAY");
+    device_read_stream(reads, 1, "device reads and writes with SLVERR");
+    check_counters("after device reads and writes with SLVERR");
+
+    // Send eight stray R bursts and eight stray B responses, one a cycle on each channel
+    begin
+      int strays_before;
+      longint due;
+      strays_before = model.strays;
+      due = u_slave.cycle + 4;
+      for (int k = 0; k < 8; k++) begin
+        u_slave.inject_read(6'($urandom_range(0, 62)), 1, due);
+        u_slave.inject_write_response(6'($urandom_range(0, 62)), due);
+      end
+      cycles(40);
+      if (model.strays != strays_before + 16) begin
+        fail($sformatf("%0d of 16 injected responses were strays in the model", model.strays - strays_before));
+      end
+    end
+    check_counters("after stray R and B responses together");
+
+    // Hold one line read for each core at the slave, with eleven device reads behind it
+    u_slave.read_latency = 0;
+    u_slave.write_latency = 0;
+    u_slave.park_lines = 1;
+    u_slave.hold_b = 1;
+    device_before = model.device_reads_answered;
+    for (int core = 0; core < 8; core++) void'(u_l2.read(3'(core), random_line()));
+    for (int k = 0; k < 11; k++) begin
+      for (int core = 0; core < 8; core++) begin
+        void'(u_l2.device_read(3'(core), device_address(), u_l2.random_strobes()));
+      end
+    end
+    for (int i = 0; i < 40; i++) void'(u_l2.line_write(3'(i), random_line()));
+    wait_at_slave(8, 40, "line reads ahead of device reads");
+    if (model.device_reads_answered - device_before != 88) begin
+      fail($sformatf("%0d of 88 device reads answered behind the held line reads",
+                     model.device_reads_answered - device_before));
+    end
+
+    // Release the line reads and the B responses together
+    bready_low_release = 0;
+    u_slave.park_lines = 0;
+    u_slave.hold_b = 0;
+    follow_release(40, "line reads released with 40 B responses");
+    check_counters("after the line reads ahead of device reads");
+  endtask
+
+  // Poll MBIST_STATUS every 40 TCK cycles until done or busy reads 1, at most 40 times
+  task automatic poll_bist_status(output bit [15:0] status, output int polls);
+    bit [31:0] out;
+    bit unused;
+    bist_select(IR_MBIST_STATUS);
+    status = 16'h0;
+    polls = 0;
+    while (polls < 40 && status[2] !== 1'b1 && status[0] !== 1'b1) begin
+      if (polls > 0) repeat (19) u_tap.step(0, 1'($urandom()), unused);
+      u_tap.dr_scan(16, $urandom(), out);
+      status = out[15:0];
+      polls++;
+    end
+  endtask
+
+  // Expect one passing run for a start made during a core reset, since no slot is in use
+  task automatic expect_start_served(input bit [15:0] status, input int polls, input int runs_before,
+                                     input longint ready_low_before, input string when);
+    if (status[2] !== 1'b1 && status[0] !== 1'b1) begin
+      fail($sformatf("MBIST_STATUS %h at each of %0d polls, neither done nor busy, %s", status, polls, when));
+    end else if (status[0] === 1'b1) begin
+      fail($sformatf("MBIST_STATUS %h, refused as busy with no slot in use, %s", status, when));
+    end else begin
+      expect_pass(status, when);
+    end
+    if (bist_runs_seen - runs_before != 1) fail($sformatf("%0d runs for a start %s", bist_runs_seen - runs_before, when));
+    if (cycles_ready_low - ready_low_before < START_RUN_LOW) begin
+      fail($sformatf("l2_req_ready low in %0d cycles after the core reset, where a run holds it for %0d, %s",
+                     cycles_ready_low - ready_low_before, START_RUN_LOW, when));
+    end
+  endtask
+
+  // Start BIST while the core is in reset, then poll MBIST_STATUS as the integration guide asks
+  task automatic run_bist_in_reset();
+    bit [31:0] out;
+    bit [15:0] status;
+    bit [39:0] pool [];
+    bit unused;
+    int polls;
+    int runs_before;
+    longint ready_low_before;
+
+    // Start from Run-Test/Idle with the core in reset
+    bist_window = 1;
+    runs_before = bist_runs_seen;
+    u_tap.to_idle();
+    core_reset_begin();
+    cycles(8);
+    bist_select(IR_MBIST_CTRL);
+    u_tap.dr_scan(1, 32'd1, out);
+    if (out[0] !== 1'b0) fail("MBIST_CTRL captured 1");
+    repeat (4) u_tap.step(0, 1'($urandom()), unused);
+    core_reset_end(0);
+    ready_low_before = cycles_ready_low;
+    cycles(1000);
+    note($sformatf("1,000 cycles after the core reset: l2_req_ready low in %0d", cycles_ready_low - ready_low_before));
+    poll_bist_status(status, polls);
+    note($sformatf("MBIST_STATUS %h at poll %0d", status, polls));
+    expect_start_served(status, polls, runs_before, ready_low_before, "made during a core reset");
+
+    // Release the core reset at each clk cycle from 8 before to 6 after the TCK edge that
+    // launches the start, two edges after Update-DR. rst_n rises two clk edges after the call.
+    for (int offset = -8; offset <= 6; offset++) begin
+      int updates;
+      string when;
+      runs_before = bist_runs_seen;
+      core_reset_begin();
+      cycles(8);
+      bist_select(IR_MBIST_CTRL);
+      updates = u_tap.dr_updates;
+      fork
+        u_tap.dr_scan(1, 32'd1, out);
+        begin
+          wait (u_tap.dr_updates != updates);
+          #(2.0 * TCK_PERIOD_NS * 1ns + (offset - 2) * clk_period * 1ns);
+          core_reset_end(0);
+          ready_low_before = cycles_ready_low;
+        end
+      join
+      poll_bist_status(status, polls);
+      if (offset < 0) when = $sformatf("with rst_n released %0d cycles before the launch", -offset);
+      else when = $sformatf("with rst_n released %0d cycles after the launch", offset);
+      expect_start_served(status, polls, runs_before, ready_low_before, when);
+    end
+    note("starts with rst_n released from 8 cycles before to 6 after their launch each ran once");
+    bist_window = 0;
+
+    // Check traffic after the runs
+    random_commands(60, 50, 10, 0, pool);
+    drain(5000, "traffic after starts made during a core reset");
+    check_counters("after starts made during a core reset");
+  endtask
+
   // Run selection
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -3076,11 +3321,13 @@ module idmap_tb;
     start_up();
     case (test_name)
       "workload":   run_workload();
-      "latency":    run_latency();
       "ordering":   run_ordering();
-      "device":     run_device();
+      "device":     begin
+                      run_latency();
+                      u_slave.defaults();
+                      run_device();
+                    end
       "errors":     run_errors();
-      "deadlock":   run_deadlock();
       "resets":     run_resets();
       "registers":  run_registers();
       "mbist":      run_mbist();
@@ -3088,11 +3335,19 @@ module idmap_tb;
                       run_parked_tck();
                       run_core_clock_tap();
                     end
-      "collisions": run_collisions();
+      "collisions": begin
+                      run_collisions();
+                      u_slave.defaults();
+                      run_deadlock();
+                    end
       "random":     run_random();
+      "backpressure": run_backpressure();
+      "bist_in_reset": run_bist_in_reset();
       default:      fail({"unknown test ", test_name});
     endcase
     cycles(20);
+    close_bready_stretch();
+    note($sformatf("axi_bready low for at most %0d cycles in a row outside a core reset and BIST", bready_low_longest));
     finish_run();
   end
 
