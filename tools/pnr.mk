@@ -248,3 +248,31 @@ port-margins: $(FINAL_DB)
 	done
 
 .PHONY: port-margins
+
+# Recovery and removal checks against TCK of every set and clear that tap_trst_n reaches, on the
+# routed netlist in each mode at both corners, four sessions at a time. The netlist is checked as
+# it stands, and none is built here, so that a planted fault is not built over.
+TRST_DIR := $(BUILD)/trst
+TRST_CONSTRAINTS := constraints
+TRST_SESSIONS := 4
+TRST_RUNS := $(foreach mode,func shift capture mbist,$(mode)_slow $(mode)_fast)
+check-trst:
+	@mkdir -p $(TRST_DIR)
+	@echo "openroad: TRST release checks of $(FLOW_DIR)/6_final.v with $(TRST_CONSTRAINTS), $(words $(TRST_RUNS)) sessions"
+	@printf '%s\n' $(TRST_RUNS) | xargs -P $(TRST_SESSIONS) -I '{}' bash -c 'run={}; \
+	  TRST_MODE=$${run%_*} TRST_CORNER=$${run#*_} TRST_CONSTRAINTS=$(TRST_CONSTRAINTS) \
+	  openroad -no_splash -threads 1 -exit scripts/trst_timing.tcl > $(TRST_DIR)/$$run.log 2>&1 || true'
+	@passed=0; \
+	for run in $(TRST_RUNS); do \
+	  log=$(TRST_DIR)/$$run.log; \
+	  grep '^trst_timing:' $$log || true; \
+	  if grep -q '^trst_timing: PASS' $$log; then passed=$$((passed + 1)); \
+	  elif ! grep -q '^trst_timing: FAIL' $$log; then echo "trst_timing: FAIL $${run/_/ }, no verdict, see $$log"; fi; \
+	done; \
+	if [ $$passed -eq $(words $(TRST_RUNS)) ]; then \
+	  echo "trst_timing: PASS all $$passed sessions"; \
+	else \
+	  echo "trst_timing: FAIL $$passed of $(words $(TRST_RUNS)) sessions passed"; exit 1; \
+	fi
+
+.PHONY: check-trst
