@@ -191,7 +191,7 @@ grade-1g-%:
 # and checked ahead of the sign-off command, which compares them with the committed ones. The
 # IR figures for the hand-off read its report, so they come after it. The power groups come
 # before it too, because its fault check reads their tables.
-SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-reset-x check-bist check-scan check-monitors check-gates \
+SIGNOFF_STEPS := route equivalence check check-slvt check-spares check-trst check-reset-x check-bist check-scan check-monitors check-gates \
   handoff-views handoff-test check-handoff power-groups signoff-run handoff-ir
 signoff:
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff)

@@ -53,11 +53,18 @@ set tap_inputs [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$test -max 10000 $tap_inputs
 set_input_delay {*}$test -min 0 $tap_inputs
 
-# TRST clears the TAP asynchronously, as IEEE 1149.1 allows at any time, and TMS holds the TAP
-# in Test-Logic-Reset while it is released. Its delay to the clears is bounded by half a TCK period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports tap_trst_n]
-# No hold check on an asynchronous input
-set_false_path -hold -from [get_ports tap_trst_n]
+# TRST release on TCK
+# TRST rises within the budget of TMS and TDI, from a rising edge of TCK to the falling edge that
+# follows. The clear or set of each rising-edge TAP flop is checked for removal after the rising
+# edge that opens that window and for recovery before the next one.
+set_input_delay {*}$test -max 10000 [get_ports tap_trst_n]
+set_input_delay {*}$test -min 0 [get_ports tap_trst_n]
+# The falling-edge TDO flop may leave reset at the falling edge that closes the window or at the
+# next one. It loads 0, its reset value, at both, because the TAP needs four rising edges from
+# Test-Logic-Reset to reach a shift state, so its recovery is checked at the later edge and its
+# removal at the falling edge before the window.
+set_multicycle_path -setup 2 -from [get_ports tap_trst_n] -fall_to [get_clocks tap_tck]
+set_multicycle_path -hold 1 -from [get_ports tap_trst_n] -fall_to [get_clocks tap_tck]
 
 # TDO leaves a falling-edge flop and is sampled on the next rising edge, so its half-period
 # budget is written against the falling edge of TCK.

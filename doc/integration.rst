@@ -268,11 +268,12 @@ specification states what each does. Assert them as follows:
   AHB-Lite slave takes it directly, and the first transfer after the release is served. The
   AHB-Lite master that drives the port must be reset by the same signal.
 * ``tap_trst_n`` may be asserted at any time, as IEEE 1149.1 allows, and the TAP reaches a known
-  state with TCK stopped. Hold it low at power-up. Release it no earlier than a falling
-  edge of TCK and no later than 5 ns after it, at the port, so that every TAP flip-flop leaves
-  reset before the next rising edge. Sign-off checks recovery and removal of every TAP
-  flip-flop against TCK in every mode. With the release so timed, a TAP access in the first TCK
-  cycle after it is served.
+  state with TCK stopped. Hold it low at power-up. Release it within the budget of TMS and TDI,
+  between a rising edge of TCK and the falling edge that follows, at the port. Sign-off checks
+  recovery and removal of every TAP flip-flop against TCK in every mode. The falling-edge TDO
+  flip-flop may leave reset at either of the next two falling edges, and it loads its reset
+  value at both. With the release so timed, a TAP access in the first TCK cycle after it is
+  served.
 
 No order between the resets is required. With ``fab_rst_n`` and ``tap_trst_n`` released, the
 control port and the TAP work while the core is still in reset, but a core-domain register then

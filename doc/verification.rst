@@ -387,6 +387,14 @@ fail once on a planted fault, which the sign-off configuration records.
      - Size, pins, pin layers and edges, and blocked layers of the abstract against the final
        DEF and GDS.
      - A pin moved to M3
+   * - TRST release (``make check-trst``)
+     - In each mode at the slow and fast corners, on the routed netlist with its parasitics,
+       every set and clear pin that ``tap_trst_n`` reaches (53) has a recovery and a removal
+       check against TCK with a finite slack. The slacks themselves are the sign-off's. The
+       two-cycle recovery of the TDO flip-flop rests on an assertion in the TAP controller that
+       Test-Logic-Reset leads only to itself or to Run-Test/Idle, which the ``tck`` and
+       ``mbist`` runs fail when Test-Logic-Reset is made to lead to Shift-DR.
+     - TRST bounded by a maximum delay with no hold check, as an asynchronous input
 
 Each own simulation runs at the grade's core period and prints it: the four-state reset run
 and BIST through the TAP take it as ``+period_ns`` and fail without it, the monitor runs and the

@@ -35,7 +35,7 @@ while {[string match "# generated-by:*" [lindex $lines 0]] || [string match "# l
 set reasons {
   {^set_max_delay .*-from \[get_clocks}     "Crossing between asynchronous clocks, bounded by the faster period"
   {^set_max_delay .*-from \[get_ports \{rst_n\}\]}      "Asynchronous core reset, bounded by a core period"
-  {^set_max_delay .*-from \[get_ports \{tap_trst_n\}\]} "TRST clears the TAP asynchronously, bounded by half a TCK period"
+  {^set_multicycle_path .*-from \[get_ports \{tap_trst_n\}\]} "TDO flop loads its reset value on the two falling edges after TRST rises"
   {^set_false_path -hold.*-from \[(list )?\[?get_clocks} "No hold between unrelated clocks"
   {^set_false_path -hold.*-from \[(list )?\[?get_ports}  "No hold check on an asynchronous input"
   {^set_case_analysis .*scan_en}            "Scan enable held by the mode"

@@ -193,6 +193,12 @@ module tap_controller (
     end
   end
 
+  // The constraints let the TDO flop leave reset at either of the two falling edges after TRST
+  // rises. It loads its reset value at both, because Test-Logic-Reset leads only to itself or to
+  // Run-Test/Idle, and neither is a shift state.
+  assert property (@(posedge tap_tck) disable iff (tap_trst_n !== 1'b1)
+    state == TEST_LOGIC_RESET |=> state == TEST_LOGIC_RESET || state == RUN_TEST_IDLE);
+
   // Ignore both acknowledge synchronizers for two edges after a reset, because
   // they may still hold samples taken before TCK stopped.
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
