@@ -3,9 +3,8 @@ Transaction-ID mapper: ports, registers and ordering
 ====================================================
 
 This document gives what you see at the ports and registers of ``idmap``, fully enough to
-verify the block from it. It describes revision B0 of release 1.3, whose behaviour at the ports
-and registers equals that of revision A1 of release 1.2. The clock gates that B0 adds change no
-behaviour. The revisions are listed in the specification (Revisions). Each port is sampled
+verify the block from it. It describes revision B1 of release 1.3.1. The revisions are listed
+in the specification (Revisions). Each port is sampled
 and driven on the rising edge of its clock, except ``tap_tdo``, which changes on the falling
 edge of TCK. A handshake completes at a rising edge at which valid and ready are both high.
 Outputs that carry a payload hold their last value while their valid is low. Only the valids,

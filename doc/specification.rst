@@ -18,9 +18,9 @@ The block is built flat in ASAP7 in two speed grades from one RTL, ``idmap`` at 
 an IEEE 1149.1 TAP. A control port on AHB-Lite holds identification, status, a slot limit
 and event counters.
 
-This document describes revision B0 of release 1.3. Its RTL is that of revision A1, with the
-time-out of core-register reads, and adds clock gating of the core registers. What you see at
-the ports and registers of B0 is what A1 gives (see Revisions).
+This document describes revision B1 of release 1.3.1. Its RTL is that of revision A1, with the
+time-out of core-register reads, with clock gating of the core registers, and with the repairs
+of B0 listed under Revisions.
 
 The ports, the registers and the outcome of every case in which requests meet on one
 address or resource are given in the interface specification. This document describes how
@@ -54,8 +54,9 @@ Sizes and names
 Revisions
 ---------
 
-Each grade has three revisions. The repository builds B0. Revisions A0 and A1 are rebuilt from
-release 1.2's commit, ebaca61, with ``make signoff GRADE=...``.
+Each grade has four revisions. The repository builds B1. Revisions A0 and A1 are rebuilt from
+release 1.2's commit, ebaca61, and B0 from release 1.3's commit, 05e5ac0, with ``make signoff
+GRADE=...``.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +73,16 @@ release 1.2's commit, ebaca61, with ``make signoff GRADE=...``.
      - 1.2 (ebaca61)
      - A0 with the core-register read time-out, made on the metal masks alone
    * - B0
-     - 1.3
+     - 1.3 (05e5ac0)
      - A1's RTL with clock gating, in a new layout. Its behaviour at the ports and registers
        equals A1's.
+   * - B1
+     - 1.3.1
+     - B0 repaired, in a new layout. A stream of device reads or of R error events no longer
+       holds ``axi_bready`` low for more than three cycles, and ERRORS and STRAYS take an R and
+       a B event in one cycle. A BIST start made during a core reset waits and is served after
+       it. The release of ``tap_trst_n`` is timed against TCK. Each spare module's clock gate
+       stands on a ``clk`` leaf.
 
 Function
 ========
