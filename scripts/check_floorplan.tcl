@@ -588,7 +588,7 @@ judge chains [expr {[llength $problems] == 0}] \
 
 # Check that every gate ahead of scan flops takes its test enable from scan_en, so that shift
 # clocks every flop whatever the gate's enable. A gate of the register files alone may take
-# scan_mode instead, and a spare gate with a tied clock is left out.
+# scan_mode instead, and a spare gate, with a tied clock or no load, is left out.
 set problems {}
 set test_enables [list [list [[$block findBTerm scan_en] getNet] 0]]
 set other_enables [concat $test_enables [list [list [[$block findBTerm scan_mode] getNet] 0]]]
@@ -597,7 +597,7 @@ foreach cell $cells {
   if {![string match ICG* [[$cell getMaster] getName]]} {
     continue
   }
-  if {[clock_tied $cell]} {
+  if {[clock_tied $cell] || [net_of $cell GCLK] eq "NULL"} {
     dict incr counted spare
     continue
   }
@@ -616,7 +616,7 @@ foreach cell $cells {
   }
 }
 judge clock-gates [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? "[llength $problems], such as [join [lrange $problems 0 2] {; }]" : "[dict get $counted scan] gates ahead of scan flops held open by scan_en, [dict get $counted other] other gates by scan_en or scan_mode, [dict get $counted spare] spare gates with a tied clock"}]
+  [expr {[llength $problems] ? "[llength $problems], such as [join [lrange $problems 0 2] {; }]" : "[dict get $counted scan] gates ahead of scan flops held open by scan_en, [dict get $counted other] other gates by scan_en or scan_mode, [dict get $counted spare] spare gates with a tied clock or no load"}]
 
 # Check that scan_en reaches every scan flop through a tree of buffers or inverter pairs
 set problems {}

@@ -28,6 +28,7 @@ proc read_text {path} {
 puts "scan_lengths: reading $netlist"
 set master_of [dict create]
 set gate_clocks [dict create]
+set unloaded [list]
 set tied [dict create]
 foreach statement [split [read_text $netlist] ";"] {
   if {![regexp {^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$} $statement -> master name body]} {
@@ -40,19 +41,26 @@ foreach statement [split [read_text $netlist] ";"] {
       fail "clock gate $name has no clock"
     }
     dict set gate_clocks $name [string trimleft $net \\]
+    if {![regexp {\.GCLK\(\s*[^()\s]+\s*\)} $body]} {
+      lappend unloaded $name
+    }
   } elseif {[string match TIE* $master] && [regexp {\.[LH]\(\s*([^()\s]+)\s*\)} $body -> net]} {
     dict set tied [string trimleft $net \\] 1
   }
 }
 
-# Count the clock gates whose clock runs; a spare gate has its clock tied
+# Count the clock gates whose clock runs and whose output drives something. A spare gate has a
+# running clock but no load until a metal fix uses it, so the shift run leaves it out by name.
 set running 0
+set tied_clocks 0
 dict for {gate net} $gate_clocks {
-  if {![dict exists $tied $net] && ![regexp {^\d*'[bh]} $net]} {
+  if {[dict exists $tied $net] || [regexp {^\d*'[bh]} $net]} {
+    incr tied_clocks
+  } elseif {$gate ni $unloaded} {
     incr running
   }
 }
-puts "scan_lengths: [dict size $master_of] cells, $running clock gates with a running clock, [expr {[dict size $gate_clocks] - $running}] with a tied one"
+puts "scan_lengths: [dict size $master_of] cells, $running clock gates with a running clock and a load, $tied_clocks with a tied clock, [llength $unloaded] with no load"
 
 # Count the flops of each chain; lockup latches (DLL) add no shift cycle
 set words {}
@@ -87,6 +95,9 @@ if {$chains != 16} {
   fail "$chains chains described, 16 expected"
 }
 lappend words "+clock_gates=$running"
+if {[llength $unloaded]} {
+  lappend words "+unloaded_gates=[join $unloaded ,]"
+}
 
 set channel [open $target w]
 puts $channel [join $words "\n"]

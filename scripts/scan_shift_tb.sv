@@ -98,6 +98,18 @@ module scan_shift_tb;
   int clock_gates;
   int gates_running = 0;
   int gate_errors = 0;
+  bit unloaded_gate [string];
+
+  // Tell whether a watch sits in a gate whose output drives nothing
+  function automatic bit unloaded(string path);
+    string name = path.substr(0, path.len() - 20);
+    for (int index = name.len() - 1; index >= 0; index--) begin
+      if (name[index] == ".") begin
+        return unloaded_gate.exists(name.substr(index + 1, name.len() - 1));
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Report a clock gate that a shift edge found closed
   function automatic void gate_closed(string path, logic test_enable, logic gated_clock);
@@ -128,6 +140,19 @@ module scan_shift_tb;
     if (!$value$plusargs("clock_gates=%d", clock_gates)) begin
       $error("scan_shift: FAIL no +clock_gates given");
       $finish;
+    end
+    begin
+      string list;
+      int start = 0;
+      if ($value$plusargs("unloaded_gates=%s", list)) begin
+        for (int index = 0; index <= list.len(); index++) begin
+          if (index == list.len() || list[index] == ",") begin
+            unloaded_gate[list.substr(start, index - 1)] = 1'b1;
+            start = index + 1;
+          end
+        end
+      end
+      $display("scan_shift: %0d clock gates with no load left out", unloaded_gate.size());
     end
 
     // Fill every chain, then shift as much again while comparing
@@ -184,9 +209,9 @@ module shift_gate_watch;
   // can take the net outside with it, and that net may also be a chain link
   initial force ICGx1_ASAP7_75t_R.delayed_ENA = 1'b0;
 
-  // Check every shift edge after time 0, when a tied clock settles
+  // Check every shift edge after time 0, when a tied clock settles, in every gate with a load
   always @(posedge ICGx1_ASAP7_75t_R.CLK) begin
-    if ($time > 0) begin
+    if ($time > 0 && !scan_shift_tb.unloaded($sformatf("%m"))) begin
       #1;
       if (!running) begin
         running = 1'b1;
