@@ -101,7 +101,10 @@ Runs
    * - ``errors``
      - Error responses, stray bursts 2 cycles before, at and after a read on their ID is
        allocated (DR-09), strays presented at the AR or AW handshake edge (M-2), and the
-       ERRORS and STRAYS counters.
+       ERRORS and STRAYS counters. Last, a line read is held at the slave in every read slot
+       at once (``SLOTS`` reads, as SLOT_LIMIT reads after reset), and each burst is then
+       answered with one SLVERR beat, so every slot must return its line with
+       ``l2_ret_error`` on all four beats.
      -
    * - ``resets``
      - Each reset alone in mid-traffic, and an access in the first cycle after each ends
@@ -147,7 +150,9 @@ Runs
        three scans. With ``clk`` stopped low or high or at 80 or 320 ns: a start waits for a
        stopped ``clk`` and runs once, TRST or TMS in a start handshake starts no run, and TRST or
        TMS during a run, alone or cutting a status scan, aborts it. The next start then runs once
-       and passes.
+       and passes. Last, after a passing run at full speed, a start with four reads parked at
+       the slave and ``clk`` at 80 or 320 ns must read busy within ten MBIST_STATUS polls
+       40 TCK cycles apart, and only the last result before that.
      -
    * - ``backpressure``
      - B responses against a drain that picks in every cycle. The slave holds every R and B
@@ -413,12 +418,10 @@ The testbench passes every run at 1.0 ns as it does at 1.25 ns, in the sign-off 
 the project's simulator, since its waits across clocks no longer rest on the core period (Waits
 and their margins). Release 1.1 was built with the bench before that change, whose start with slots
 in use ran at 1.0 ns and failed the ``mbist`` and ``registers`` runs, so that build left the
-grade's bench, gate-level runs, coverage, mutants and the own monitor check open. With the
-current bench, ``make bench GRADE=idmap_1g`` measures 99.8% of lines and of branches and 23 of
-30 mutants over all modules and 20 of 20 in control logic. The draw, every verdict and the seven
-survivors equal those at 800 MHz. The own monitor check passes its three runs at 1.0 ns, and
-each of its two planted faults turns that into a fail (``mbist`` and ``tck`` for writes in the
-last element, ``resets`` for clock gates closed in scan mode). In the release 1.1.1 build the
+grade's bench, gate-level runs, coverage, mutants and the own monitor check open. The own
+monitor check passes its three runs at 1.0 ns, and each of its two planted faults turns that
+into a fail (``mbist`` and ``tck`` for writes in the last element, ``resets`` for clock gates
+closed in scan mode). In the release 1.1.1 build the
 sign-off command passed the bench, the gate-level runs on both netlists and coverage at 1.0 ns,
 and its faults check passed all 14 planted faults at that period.
 
@@ -452,28 +455,27 @@ and reruns the bench against each. The bench must catch 26 of 30 drawn over all 
 14 of 20 drawn in control logic. A mutant counts as caught when some output differs in some
 cycle, valid or not, which is why the bench checks idle values and ready behaviour as well as
 transactions. A survivor is answered with a better test, never with a change to the design.
-The first round caught 19 of 30 over all modules and 18 of 20 in control logic; tests of
-resets, register reads and BIST starts raised that to 22 of 30 and 20 of 20. Two further rounds
-followed: monitors bound to the register files caught two more (24 of 30 at commit 7e0cb17), but
-the sign-off command's design check forbids a bench that reaches inside the design, so they
-moved to the own monitor check, and the sign-off figure is 22 of 30 again; tests with TCK parked
-around starts, across TRST and in status scans (the ``tck`` run) caught none.
 
-A fourth round closed three gaps in the bench itself: the core clock stopped or slower than TCK
-and ``fab_clk`` (``tck`` and ``registers``), a register file failing BIST (``registers``, with
-``+stuck_macro``), and ``l2_req_ready`` checked at every edge of a BIST start (``mbist``). The
-first of these found two faults in the design, both fixed (the run record of the crossing
-faults with a slow core clock), and
-the fixes changed the draw. The last catches the intake-empty mutant of the third round
-(``request_intake.sv`` 294). The sign-off command's configuration now gives its tools four
-times their default time-outs (``patience``), but the bounded proofs and the spread analysis
-behind a survivor ran with the same CPU limits as before (20 s and 17 s). The mutant check took
-2,168 s in the fourth whole sign-off run against 1,369 s in the third, with the other checks
-running beside it. No survivor was decided by the longer time-out.
+On the current RTL the bench catches 24 of 30 mutants over all modules and 20 of 20 in control
+logic. One more mutant in each draw was proved equivalent and replaced. The mutant check takes
+about 12 minutes on four threads. Two parts of the runs catch mutants that the rest of the bench
+misses:
 
-The figure is 23 of 30 over all modules (26 asked) and 20 of 20 in control logic, so the bar
-is missed and the item stands on the pending list. The seven survivors, by reasoning on the RTL
-and not by proof:
+* The starts refused with ``clk`` at 80 and 320 ns in ``tck`` catch a status request that
+  toggles on every TCK edge (``tap_controller.sv`` 261). A core clock whose period is an even
+  number of TCK periods then samples the request at the same level every time, so the core
+  never answers, and MBIST_STATUS still reads the last run's done and pass (000c) after ten
+  polls.
+* The line reads in every read slot in ``errors`` catch the error flag of one of the 128
+  per-slot copies stuck at 0 (``drain.sv`` 338), whichever slot it is. ``backpressure`` catches
+  it only in the slots that its 120 device reads use.
+
+The figure misses the bar by two, and the item stands on the pending list. Each of the six
+survivors changes no output that the interface specification defines, so 24 of 30 is the most
+that a better test can reach on this draw. The reasons below come from the RTL and are not
+proved. Each survivor was also made by hand in a copy of the RTL and run through all 12 runs at
+1.25 ns with a probe bound to the block's outputs, which the committed bench does not contain.
+No output changed in any cycle except where the table says.
 
 .. list-table::
    :header-rows: 1
@@ -481,35 +483,41 @@ and not by proof:
 
    * - Survivor
      - Why no test at the ports sees it
-   * - ``mbist.sv`` 264: the BIST step's write enable stuck at 1
-     - March C-'s last element then also writes 0 over each word that holds 0, which changes no
-       word and no result, with or without a stuck bit. Only the register files' pins show it;
-       the own monitor check catches it.
-   * - ``clock_gate.sv`` 9: a reorder-buffer write clock gate's test enable stuck at 0
-     - In scan mode that gate then opens only on writes, which the macro takes alike. Only its
-       clock pin shows it; the own monitor check catches it.
-   * - ``mbist.sv`` 192: the finish count's compare inverted for the hold register alone
-     - The hold register drops three cycles early, but the intake is held by the hold or the
-       running flag, and the running flag falls in the same cycle as before.
-   * - ``control_regs.sv`` 239: the register-read select loaded in every fabric cycle
-     - The select follows the address of the last AHB transfer. That can't change while a core
-       read waits, because the bus is stalled. After a fabric reset it can change while the
-       abandoned read's handshake ends, but that answer is dropped. The mutant breaks only the
-       crossing rule (held while request or acknowledge is high), which matters for
-       metastability, not in zero-delay simulation.
-   * - ``tap_controller.sv`` 261: the status request toggled on every TCK edge
-     - The core answers each change it samples with a fresh snapshot, and the TAP copies the
-       latest one whenever the acknowledge matches the request. With ``clk`` fast or slow,
-       MBIST_STATUS then shows each result as soon as or sooner than before. The interface
-       specification asks a driver to poll and bounds only how late a result may show.
-   * - ``tap_controller.sv`` 198 and 201: the two-edge settle after a reset shortened, or not
-       restarted by Test-Logic-Reset
-     - The settle only moves the TAP's reset-flag release and its first status request by one
-       or two TCK edges. A start can't be wanted before an Update-DR many edges later, and the
-       reset flag is released only on the core's acknowledge, so no run and no status read
-       changes.
+   * - ``control_regs.sv`` 269: the register-read select loaded in every fabric cycle
+     - The select then follows the address of the last AHB transfer. A read starts its request
+       while the bus is stalled in its wait states, and the core samples the select before the
+       read can end, so an answered read always returns its own register. The select moves under
+       a request only after its read has ended by a time-out or a fabric reset, and that answer
+       is dropped. The mutant breaks only the crossing rule (held while request or acknowledge
+       is high), which matters for metastability and not in zero-delay simulation.
+   * - ``clock_gate.sv`` 9: the test enable of the R intake's burst-state gate 8 stuck at 1
+     - The gate is always open. Every register behind it keeps its own load condition and
+       reset, so only power changes.
+   * - ``slot_pool.sv`` 91: the write pool's refill request stuck at 1
+     - The free map's gates open in every cycle. A map entry still changes only when a refill
+       takes it or its slot is freed, so only power changes.
+   * - ``mbist.sv`` 248: the finish count's compare inverted for the hold register alone
+     - The hold register falls in the first FINISH cycle instead of the fourth. The intake is
+       held by the hold or the running flag, and the running flag is high through FINISH and
+       falls in the same cycle as before, so ``l2_req_ready`` does not change. The sequencer's
+       clock gate is open through FINISH anyway.
+   * - ``tap_controller.sv`` 201: the settle not restarted by a Test-Logic-Reset from TMS
+     - After such a reset the TAP may release its reset flag on the edge that leaves
+       Test-Logic-Reset instead of three edges later, and ask for a status two edges sooner. The
+       flag is still released only on the core's acknowledge, and a start launches only once the
+       core has seen the flag fall, so no start and no abort changes. Only the phase of the
+       status handshake moves. In the probe run this changed which of two values MBIST_STATUS
+       read just after TRST with ``clk`` stopped, 0 or the running status from before the stop.
+       The testbench accepts either, because TRST clears the TAP's copy and the core can't
+       answer until ``clk`` runs.
+   * - ``tap_controller.sv`` 198: the settle one edge shorter
+     - The TAP then reads its acknowledge synchronizers from the second edge after the one that
+       leaves Test-Logic-Reset instead of the third. Both synchronizer stages have been loaded after the reset by then,
+       so no sample from before TCK stopped is used, and the reset flag and the status copy
+       change at most one edge sooner.
 
-Coverage is collected from RTL freeze on.
+The runs cover 99.8% of the RTL's lines (928 of 930) and 98.6% of its branches (477 of 484),
+measured by the sign-off command at 1.25 ns.
 
 Protocol model check
 ====================
@@ -759,6 +767,6 @@ On B0's RTL the sign-off command's draw caught 22 of 30 mutants over all modules
 control logic. Three survivors are in the gates' enables: a test enable stuck at 1, and the free
 map's and the intake stage's request terms stuck at 1. Each holds a gate open more often, which
 changes power and no register value, so neither the testbench nor the closed gate check can see
-it, and no own check covers it. The other survivors and their reasons are in the pending list
-(``tb/pending``).
+it, and no own check covers it. The survivors on the current RTL and their reasons are given
+under Mutants and coverage.
 

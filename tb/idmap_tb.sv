@@ -1546,6 +1546,24 @@ module idmap_tb;
     end
     note("stray responses counted");
     check_counters("after strays");
+
+    // Fill every read slot with a line read parked at the slave, then answer each burst with one
+    // SLVERR beat, so that every slot returns a line with l2_ret_error
+    begin
+      longint returned;
+      returned = model.reads_returned;
+      u_slave.read_error_pct = 100;
+      u_slave.slverr_only = 1;
+      u_slave.hold_r = 1;
+      for (int i = 0; i < slots_reset; i++) void'(u_l2.read(3'(i), random_line()));
+      wait_at_slave(slots_reset, 0, "line reads in every read slot");
+      expect_parked(slots_reset, returned, "with every read slot in use");
+      release_reads(slots_reset, returned, "line reads with SLVERR in every read slot");
+      u_slave.read_error_pct = 0;
+      u_slave.slverr_only = 0;
+    end
+    note($sformatf("%0d line reads held in every read slot at once returned with an error", slots_reset));
+    check_counters("after an error in every read slot");
   endtask
 
   // DR-01 serial slave, DR-05 slot limit dropped inside a line write
@@ -2906,6 +2924,51 @@ module idmap_tb;
     bist_window = 0;
     check_status(0);
     check_counters("after the core clock cases");
+
+    // Refused starts with clk slow, each after a passing run at full speed
+    for (int mode = 2; mode < 4; mode++) begin
+      longint returned;
+      bit [31:0] out;
+      bit unused;
+      int polls;
+      bist_window = 1;
+      bist_request();
+      bist_wait(ran, 30000);
+      bist_status(last_result);
+      expect_pass(last_result, $sformatf("before a start refused with clk %s", core_clock_text(mode)));
+      bist_window = 0;
+
+      // Start with four reads parked, then poll until the refusal reaches the TAP. Ten polls
+      // 40 TCK cycles apart give the core over 20 cycles even at 320 ns, several times what the
+      // start and status handshakes need. Until then a poll may still read the last result.
+      returned = model.reads_returned;
+      park_reads(4);
+      core_clock_set(mode);
+      bist_request();
+      bist_select(IR_MBIST_STATUS);
+      status = last_result;
+      polls = 0;
+      while (status !== 16'h0001 && polls < 10) begin
+        if (polls > 0) repeat (19) u_tap.step(0, 1'($urandom()), unused);
+        u_tap.dr_scan(16, $urandom(), out);
+        status = out[15:0];
+        polls++;
+        if (status !== 16'h0001 && status !== last_result) begin
+          fail($sformatf("MBIST_STATUS %h at poll %0d of a start refused with clk %s", status, polls,
+                         core_clock_text(mode)));
+        end
+      end
+      if (status !== 16'h0001) begin
+        fail($sformatf("MBIST_STATUS %h after %0d polls of a start refused with clk %s, not busy", status, polls,
+                       core_clock_text(mode)));
+      end
+      note($sformatf("start refused with clk %s: busy at poll %0d", core_clock_text(mode), polls));
+      core_clock_restore(mode);
+      expect_parked(4, returned, $sformatf("after a start refused with clk %s", core_clock_text(mode)));
+      release_reads(4, returned, $sformatf("reads parked across a start refused with clk %s",
+                                           core_clock_text(mode)));
+    end
+    check_counters("after the starts refused with clk slow");
   endtask
 
   task automatic expect_running(input bit running, input string when);
