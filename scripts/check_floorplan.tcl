@@ -425,7 +425,8 @@ proc clock_tied {inst} {
   return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
-# Follow a net back through the buffers and inverter pairs that repair may add
+# Follow a net back through the buffers, hold buffers and inverter pairs that repair may add,
+# clock inverters among them
 proc source_of {net} {
   set inverted 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -434,9 +435,9 @@ proc source_of {net} {
       break
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[string match BUF* $master] || [string match HB* $master]} {
       set net [net_of [$driver getInst] A]
-    } elseif {[string match INV* $master]} {
+    } elseif {[string match INV* $master] || [string match CKINV* $master]} {
       set net [net_of [$driver getInst] A]
       set inverted [expr {!$inverted}]
     } else {
