@@ -450,9 +450,12 @@ findings below are fixed in the plan. Figures name their runs in the run record 
      - medium
      - A metal fix on B0 made as A1's was would clock a new flip-flop from the nearest leaf,
        which may be gated.
-     - One ``ICGx1`` joins each spare module. A new flip-flop takes its clock from an ungated
-       leaf or a spare gate, and the spares check reports each module's distance to an
-       ungated leaf of each clock.
-     - ``make check-spares`` on the routed layouts fails: two modules in each grade lie 27 to
-       39 um from the nearest ungated ``clk`` leaf, over the check's 25 um. The planted fault
-       ``ungated_leaf_removed`` adds a third problem. This stays open.
+     - One ``ICGx1`` joins each spare module, with its clock pin on ``clk``, so that the tree
+       builder hangs it on an ungated leaf beside the module. A new flip-flop takes its clock
+       from an ungated leaf or from the module's spare gate, and the spares check reports each
+       module's distance to an ungated leaf of each clock.
+     - ``make check-spares`` on revision B1's routed layouts passes in both grades, with all
+       41 spare gates on ungated ``clk`` nets and every module within 24.6 um (800 MHz) and
+       23.9 um (1 GHz) of an ungated leaf of each clock it serves. On B0, whose spare gates had
+       a tied clock, it failed on two modules in each grade (27 to 39 um). The planted fault
+       ``spare_module_removed`` fails it.
