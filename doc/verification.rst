@@ -746,7 +746,8 @@ drives traffic and resets in scan mode (3,433 edges of registers). A tester that
 ``rst_n`` for fewer than three ``clk`` cycles in scan mode with ``scan_en`` low leaves the gated
 registers unreset.
 
-All 24 runs passed on the RTL of commit b0ab872, with 1.9 to 256 million closed register edges a run.
+All 24 runs passed on revision B1's RTL and bench (``make check-gates`` in the release build of
+1.3.1), with 3.5 to 256 million closed register edges a run.
 The planted fault ``gate_without_reset`` takes ``!gate_rst_n`` out of the read response's burst
 state gates. The testbench still passes with it, and the check then fails all 24 runs, with 192
 changes while closed in each run (``beat_count`` cleared by the first reset while its gate is
@@ -755,10 +756,14 @@ closed) and 193 in ``resets``, whose extra one is the core reset in mid-burst of
 RTL equivalence with A1
 -----------------------
 
-``make rtl-equivalence`` proves B0's RTL, each gate taken as a wire, equal to A1's RTL (``rtl/``
-of commit c7986fa) register by register with Yosys. The run record gives its result. The proof
-sees no enable, so it catches a register that leaves its load condition to its gate, and the
-closed gate check catches a narrow enable.
+``make rtl-equivalence`` proves B0's RTL (``rtl/`` of commit 05e5ac0), each gate taken as a wire,
+equal to A1's RTL (``rtl/`` of commit c7986fa) register by register with Yosys. The run record
+gives its result. The proof sees no enable, so it catches a register that leaves its load
+condition to its gate, and the closed gate check catches a narrow enable. Revision B1 changes
+behaviour at the ports, so the proof is not repeated for it. B1's rewrite of the arrays that
+several gates write into per-entry registers was proved module by module against the RTL before it, gates
+as wires and every flip-flop paired, with each register on the same gate output (the run record
+of revision B1).
 
 Mutants in the gating logic
 ---------------------------

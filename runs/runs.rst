@@ -55,6 +55,10 @@ Flow as committed, sign-off  routed            +95.8     0    +5.6   1 edge    0
 :doc:`revision_b0`           1 GHz, margin     +20.3     0    +12.6  --        0        --
 :doc:`release_1.3`           800 MHz, B0 rel.  +103.8    0    +13.0  --        0        7,045
 :doc:`release_1.3`           1 GHz, B0 rel.    +26.2     0    +12.2  --        0        7,057
+:doc:`revision_b1`           800 MHz, routed   +109.5    0    +14.0  --        0        --
+:doc:`revision_b1`           1 GHz, routed     +18.4     0    +10.9  --        0        --
+:doc:`revision_b1`           800 MHz, whole    +113.9    0    +13.7  --        0        7,046
+:doc:`revision_b1`           1 GHz, whole      +17.2     0    +10.6  --        0        7,083
 ===========================  ================  ========  ===  =====  ========  =======  =====
 
 The :doc:`signoff_whole` rows are fresh clones built by make and judged by the whole sign-off

@@ -16,6 +16,69 @@ The picture is the 800 MHz grade's placed layout. Its routed layout
 ([runs/idmap_1g_placed.png](runs/idmap_1g_placed.png),
 [runs/idmap_1g_routed.png](runs/idmap_1g_routed.png)) are committed beside it.
 
+## Release 1.3.1
+
+Release 1.3.1 is revision B1 of both grades: B0 with three faults mended, in a new layout
+([runs/revision_b1.rst](runs/revision_b1.rst)).
+
+- `axi_bready` is low for at most three cycles at a time outside a core reset and BIST. A stream
+  of device reads held it low for up to about `SLOTS` cycles, because the drain took the slot
+  store's read port in every cycle, and so did a stream of R error events, because B waited for
+  owed counter events. The drain now leaves the port to a full queue of B responses in the cycle
+  after a pick, and ERRORS and STRAYS take an R and a B event in one cycle.
+- A BIST start made during a core reset waits and runs once the core leaves reset. It was lost.
+- The release of `tap_trst_n` is timed against TCK within the budget of TMS and TDI, with
+  recovery and removal checks on every TAP flip-flop in every mode. It was bounded only by a
+  maximum delay.
+
+B1 also brings the four-state reset check to all eleven control outputs, makes every register
+array that several clock gates write one register per entry (so the sign-off's RTL check now
+reads the RTL and passes), puts each spare module's clock gate on an ungated `clk` leaf (so the
+spares check passes), and adds bench runs (`backpressure`, `bist_in_reset`) and checks that fail
+on B0's RTL and pass on B1's. The documents give the corrected reset count, the round trip as a
+slot's life with the rate against the AXI latency, and the rules that were missing.
+
+Each grade was built with `make route` from commit 76f204f, its own checks were run as
+`make signoff` runs them, and the whole sign-off ran with `--record`, one grade after the other
+([runs/revision_b1.rst](runs/revision_b1.rst)). Both end with SIGNOFF OPEN: every check passed
+but the mutant score, which is on the pending list (24 of 30 over all modules against 26, 20 of
+20 in control logic). Neither grade is **signed off**.
+
+| Figure | 800 MHz B1 | 800 MHz B0 | 1 GHz B1 | 1 GHz B0 |
+|---|---|---|---|---|
+| Sign-off verdict | OPEN, 29 passed | FAIL, 27 passed | OPEN, 29 passed | FAIL, 27 passed |
+| Worst setup, sign-off, every mode | +113.9 ps | +103.8 ps | +17.2 ps | +26.2 ps |
+| Worst hold, sign-off (FF) | +13.7 ps | +13.0 ps | +10.6 ps | +12.2 ps |
+| Port skew at SS (limit 62.5 and 50 ps) | 19.9 ps | 10.6 ps | 17.0 ps | 25.5 ps |
+| Sign-off `power_mw`, sustained run (goal 20.1 and 25.6 mW) | 14.954 mW | 14.845 mW | 18.829 mW | 18.326 mW |
+| Static IR drop at the workload (limit 2.4%) | 1.20% (VSS) | 1.21% | 1.51% (VSS) | 1.51% |
+| Cells, synthesized | 39,851 | 39,665 | 40,359 | 40,199 |
+| Cells, final layout (SLVT share) | 46,941 (0.6%) | 46,994 (1.5%) | 47,557 (5.0%) | 47,250 (4.9%) |
+| Utilization at the floorplan, after placement | 54.5%, 57.0% | 54.5% | 54.8%, 57.2% | 54.7% |
+| Clock tree cells, core tree latency at SS | 882, 377.6 ps | 1,100, 403.6 ps | 1,129, 343.8 ps | 709, 349.1 ps |
+| Hold buffers | 1,648 | 1,796 | 1,743 | 1,434 |
+| Scan chains | 16 of 574 to 575, 6 lockups | 10 lockups | 16 of 574 to 575, 8 lockups | 8 lockups |
+| Coverage, lines and branches | 99.8%, 98.6% | passed | the same RTL | the same RTL |
+
+The power of the 41 spare gates, now clocked, is 0.011 mW at 800 MHz (the spares group of
+`make power-groups`). What stays open in 1.3.1:
+
+- The mutant score, 24 of 30 against 26. The six survivors are reasoned, not proved: two hold a
+  clock gate open, which changes power and no value, and four change nothing that the interface
+  specification defines at the ports in any bench run ([tb/pending](tb/pending),
+  [doc/verification.rst](doc/verification.rst), Mutants and coverage).
+- `make rtl-equivalence` stays a record of B0: B1's RTL differs from A1's at the ports, so the
+  proof that the clock gates change no behaviour is not repeated for B1. The closed-gate check
+  (every bench run at both periods), the module-by-module proofs of the per-entry rewrite and the
+  sign-off's RTL check stand for B1.
+- Two places where the RTL and the interface specification part were found while writing tests,
+  and neither is mended: with `clk` at 320 ns, a BIST start made right after a long
+  Test-Logic-Reset from TMS launched 10 to 29 TCK periods after Update-DR, while the
+  specification (Request channel at a start) gives the second edge; and after TRST with `clk`
+  stopped in mid-run, MBIST_STATUS reads either 0 or the running status, depending on the
+  handshake's phase, while the specification says it reads as it stood when `clk` stopped.
+- Sizing recovery after routing was not done, since the power goal is met without it.
+
 ## Release 1.3
 
 Release 1.3 is revision B0 of both grades: the RTL of revision A1, with the core-register read
@@ -372,7 +435,7 @@ early sign-off of the placed design and the floorplan and scan check.
 
 `GRADE` selects the speed grade of every other target: `idmap`, the default, at 800 MHz, or
 `idmap_1g` at 1 GHz. Each grade builds into `build/GRADE`. `make signoff` rebuilds the 800 MHz
-grade's revision B0 from a clean checkout to GDS, runs the own checks and then the whole
+grade's revision B1 from a clean checkout to GDS, runs the own checks and then the whole
 sign-off; `make signoff GRADE=idmap_1g` does the same for the 1 GHz grade. `SIGNOFF_ARGS`
 passes options to the sign-off run: `--release` judges them against the release bars, and `--record`
 rewrites the grade's rows of runs/signoff.csv. Run one grade's sign-off at a time. `make path-classes` and `make port-margins` report a grade's worst setup path
@@ -384,16 +447,18 @@ sign-off command ([doc/integration.rst](doc/integration.rst), Hand-off views). `
 stage on the routed database, `make eco-signoff` judges its result against the routed layout it
 started from ([runs/eco.rst](runs/eco.rst)), and `make model` runs the protocol models.
 
-Revisions A0 and A1 of release 1.2 are not built by this commit. To rebuild them, check out
-release 1.2's commit, ebaca61, and run `make signoff GRADE=idmap` or `GRADE=idmap_1g` there: it
-builds A0, then A1 from A0's routed layout, and judges both.
+Revisions A0 and A1 of release 1.2 and B0 of release 1.3 are not built by this commit. To
+rebuild A0 and A1, check out release 1.2's commit, ebaca61, and run `make signoff GRADE=idmap` or
+`GRADE=idmap_1g` there: it builds A0, then A1 from A0's routed layout, and judges both. B0 is
+rebuilt the same way from release 1.3's commit, 05e5ac0.
 
-Revision B0 adds its own checks: `make check-gates` (no register changes behind a closed clock
-gate, every bench run at both core periods, in `make signoff`), `make rtl-equivalence` (B0's RTL
-with the gates as wires against A1's RTL, outside CI), `make power-groups` (power by group of the
+Clock gating brought its own checks: `make check-gates` (no register changes behind a closed
+clock gate, every bench run at both core periods, in `make signoff`), `make rtl-equivalence`
+(B0's RTL from its commit, with the gates as wires, against A1's RTL, outside CI), `make power-groups` (power by group of the
 routed layout against the sign-off figure, in `make signoff`), `make hold-causes` (the routed
 layout's hold buffers by cause) and `make census` (the registers' load duty on the sustained
-run).
+run). Revision B1 adds `make check-trst` (recovery and removal checks of every TAP flip-flop that
+`tap_trst_n` clears, in each mode at the slow and fast corners, in `make signoff`).
 
 The project needs the installed `signoff` command, which is its sign-off, and the four tools that
 [tools/README.rst](tools/README.rst) names for synthesis, placement and routing, four-state
