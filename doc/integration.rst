@@ -41,15 +41,17 @@ in the core clock, and each has its own layout and hand-off views. Choose the gr
      - 620 ns
      - 496 ns
    * - Worst setup and hold slack in sign-off
-     - +84.0 ps, +12.2 ps (release 1.0)
-     - +15.1 ps, +12.7 ps (whole sign-off of the 1 GHz grade)
+     - +113.9 ps, +13.7 ps
+     - +17.2 ps, +10.6 ps
    * - Power on the sustained run, an estimate
-     - 23.8 mW
-     - 29.6 mW
+     - 14.95 mW
+     - 18.83 mW
 
-Both grades have the same pins, the same abstract outline and the same port budgets in
-picoseconds, and the same latencies in cycles. Use the views of one grade together: its GDS,
-netlist, parasitics, abstract, timing models and constraints come from one layout.
+The slacks and the power are those of revision B1's whole sign-off of each grade with
+``--record``, release 1.3.1. Both grades have the same pins, the same abstract outline and the
+same port budgets in picoseconds, and the same latencies in cycles. Use the views of one grade
+together: its GDS, netlist, parasitics, abstract, timing models and constraints come from one
+layout.
 
 The 128 slots of each pool cover a round trip of 512 core cycles at one beat per cycle. The
 round trip is a slot's life, from a request's acceptance at the west edge to its slot's release,
@@ -141,117 +143,77 @@ Clock latency and port timing
 
 Each port budget counts from the mean arrival of its clock at the block's port registers, not
 from the clock pin. Balance your clock tree to these insertion delays, from the block's clock
-pin to the mean of its port registers, measured in the fourth whole sign-off run (commit
-0d49572) on the routed block with extracted parasitics. They are the same in every mode.
+pin to the mean of its port registers. They are the same in every mode. The figures of this
+section are from revision B1's whole sign-off of each grade with ``--record`` (release 1.3.1),
+on the routed block with the sign-off's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 40 40
 
    * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+     - 800 MHz grade, SS, TT and FF (ps)
+     - 1 GHz grade, SS, TT and FF (ps)
    * - ``clk``
-     - 351
-     - 244
-     - 184
+     - 378, 262, 198
+     - 344, 239, 180
    * - ``fab_clk``
-     - 353
-     - 242
-     - 178
+     - 380, 259, 191
+     - 350, 239, 176
    * - ``tap_tck``
-     - 88
-     - 61
-     - 47
+     - 76, 53, 40
+     - 76, 53, 40
 
-Inside the block the worst clock skew is 41 ps, and the port registers of one clock lie within
-5.4 ps of their mean. The window of each port is its budget above at the maximum, and no
+Inside the block the worst clock skew is 46.7 ps at 800 MHz and 36.7 ps at 1 GHz. The port
+registers of one clock lie within 19.9 ps of their mean at 800 MHz and 17.0 ps at 1 GHz, the widest
+being those of ``clk`` at SS. The window of each port is its budget above at the maximum, and no
 earlier than the clock's mean arrival at the minimum: an input may change at the same edge that
 captures it, as long as it changes no earlier than that arrival, and an output holds until then.
-The block keeps this hold margin at the ports at FF:
+The port windows of the 1 GHz grade are the same, with the 1,000 ps core cycle. The block keeps
+these hold margins at the ports at FF, functional mode apart from the scan ports:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 21 21 21 21
 
    * - Ports
-     - Inputs, worst hold slack
-     - Outputs, worst hold slack
+     - Inputs, 800 MHz
+     - Outputs, 800 MHz
+     - Inputs, 1 GHz
+     - Outputs, 1 GHz
    * - ``l2_*``
-     - 12.2 ps (``l2_req_wstrb[3]``)
-     - 65.2 ps (``l2_ret_tag[3]``)
+     - 18.9 ps (``l2_req_addr[39]``)
+     - 67.6 ps (``l2_ret_valid``)
+     - 31.5 ps (``l2_req_wstrb[9]``)
+     - 67.8 ps (``l2_ret_tag[2]``)
    * - ``axi_*``
-     - 15.4 ps (``axi_rid[0]``)
-     - 64.2 ps (``axi_wdata[59]``)
+     - 21.6 ps (``axi_rid[3]``)
+     - 61.8 ps (``axi_awaddr[14]``)
+     - 16.5 ps (``axi_wready``)
+     - 54.6 ps (``axi_awaddr[34]``)
    * - ``ahb_*``
-     - 16.7 ps (``ahb_hwdata[2]``)
-     - 62.7 ps (``ahb_hrdata[24]``)
+     - 16.3 ps (``ahb_haddr[3]``)
+     - 54.9 ps (``ahb_hrdata[18]``)
+     - 16.7 ps (``ahb_haddr[3]``)
+     - 61.1 ps (``ahb_hrdata[8]``)
    * - ``tap_*``
-     - 14.0 ps (``tap_tdi``)
-     - 62.4 ps (``tap_tdo``)
+     - 14.1 ps (``tap_tms``)
+     - 56.2 ps (``tap_tdo``)
+     - 17.5 ps (``tap_tdi``)
+     - 53.9 ps (``tap_tdo``)
    * - ``scan_*``, shift mode
-     - 26.1 ps (``scan_in[13]``)
-     - 71.2 ps (``scan_out[7]``)
+     - 17.9 ps (``scan_in[3]``)
+     - 63.2 ps (``scan_out[8]``)
+     - 10.6 ps (``scan_in[1]``)
+     - 72.4 ps (``scan_out[7]``)
 
-The slacks include the 8 ps hold uncertainty. Flat timing of a chip reads hold inside a block a
-few picoseconds worse than the block alone, so keep your own input paths at least 10 ps clear of
-the clock's mean arrival, and do not count on the output margins beyond 50 ps.
-
-In the 1 GHz grade the insertion delays are these, from its whole sign-off run on the routed
-block with extracted parasitics, the same in every mode:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Clock, 1 GHz grade
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``clk``
-     - 345
-     - 240
-     - 181
-   * - ``fab_clk``
-     - 365
-     - 250
-     - 184
-   * - ``tap_tck``
-     - 82
-     - 57
-     - 43
-
-Its worst clock skew is 37 ps, and the port registers of one clock lie within 5.5 ps of their
-mean. The port windows are those above, with the 1,000 ps core cycle. Its hold margins at the
-ports at FF, from ``make port-margins GRADE=idmap_1g`` on the same layout with the flow's own
-extracted parasitics:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Ports, 1 GHz grade
-     - Inputs, worst hold slack
-     - Outputs, worst hold slack
-   * - ``l2_*``
-     - 12.8 ps (``l2_req_wdata[103]``)
-     - 42.3 ps (``l2_ret_tag[2]``)
-   * - ``axi_*``
-     - 24.7 ps (``axi_arready``)
-     - 51.7 ps (``axi_wdata[79]``)
-   * - ``ahb_*``
-     - 16.3 ps (``ahb_hwdata[5]``)
-     - 56.1 ps (``ahb_hrdata[26]``)
-   * - ``tap_*``
-     - 14.1 ps (``tap_tdi``)
-     - 70.4 ps (``tap_tdo``)
-   * - ``scan_*``, shift mode
-     - 15.9 ps (``scan_in[1]``)
-     - 41.2 ps (``scan_out[8]``)
-
-The same advice holds: keep input paths at least 10 ps clear of the mean arrival, and do not
-count on the output margins beyond 40 ps in this grade.
+The slacks include the 8 ps hold uncertainty. ``make port-margins`` times the same layouts on the
+flow's own extracted parasitics, which are those of the hand-off ``idmap.spef``. On B1's routed
+layouts it finds the inputs within 3 ps of the table and some outputs far lower, down to 33.8 ps at
+``axi_awaddr[14]`` and 34.4 ps at ``scan_out[8]`` at 800 MHz and 29.0 ps at ``axi_awaddr[34]``
+at 1 GHz. Flat timing of a chip reads hold inside a block a few picoseconds worse than the block alone,
+so keep your own input paths at least 10 ps clear of the clock's mean arrival, and do not count on
+the output margins beyond 30 ps at 800 MHz or 25 ps at 1 GHz.
 
 Resets
 ======
@@ -357,31 +319,46 @@ Every flip-flop outside the TAP and the unused spare cells is a scan flip-flop o
 chains. The 82 spare flip-flops have their clock, data, scan input and scan enable tied low and
 are on no chain. Each chain runs from
 ``scan_in[k]`` to ``scan_out[k]`` and is 574 or 575 flip-flops long, so a load takes 575 shift
-cycles. Chains 5, 6 and 7 pass from ``clk`` flip-flops to ``fab_clk`` flip-flops and back, with
-a lockup latch at each change of clock. The other 13 chains are on ``clk`` alone. The TAP's
+cycles. A few chains pass from ``clk`` flip-flops to ``fab_clk`` flip-flops and back, with a
+lockup latch at each change of clock, and the rest are on ``clk`` alone. Which chains cross
+depends on the grade's layout, because the chains are stitched in placement order. The TAP's
 flip-flops, which are on ``tap_tck``, are on no chain.
 
 The chain description (``idmap_scan_chains.txt``) gives each chain's ports, its length in shift
 cycles, its inversion count, its clock segments in shift order and the place of each lockup
 latch. It is written from the stitching order and checked link by link against the final
 netlist, so it also covers the buffers and inverters that timing repair put on the chains. The
-cell order itself is in ``scan_chains.txt``.
+cell order itself is in ``scan_chains.txt``. The table gives the chains of revision B1's layouts,
+from each grade's chain description.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 15 55
+   :widths: 14 18 15 15 38
 
-   * - Chains
+   * - Grade
+     - Chains
      - Flip-flops
      - Lockup latches
      - Clock segments in shift order
-   * - 0 to 4, 8 to 15
+   * - 800 MHz
+     - 0 to 4, 8 to 15
      - 574 or 575
      - none
      - ``clk``
-   * - 5, 6, 7
+   * - 800 MHz
+     - 5, 6, 7
      - 574 or 575
-     - 2 each
+     - 2 each, 6 in all
+     - ``clk``, ``fab_clk``, ``clk``
+   * - 1 GHz
+     - 0 to 4, 9 to 15
+     - 574 or 575
+     - none
+     - ``clk``
+   * - 1 GHz
+     - 5 to 8
+     - 574 or 575
+     - 2 each, 8 in all
      - ``clk``, ``fab_clk``, ``clk``
 
 Inversion
@@ -545,14 +522,16 @@ from it, on the RTL and on the final netlist. It selects all 16 codes and checks
 capture value of the register behind each one against the description. It then runs BIST once
 with every macro working, and four more times with a coded set of macros forced to read zeros.
 Each macro fails in a different combination of these runs, so every fail bit is matched to its
-macro by instance name. The check prints the status that the TAP read for each macro.
+macro by instance name. The check prints the status that the TAP read for each macro. The
+table gives the results of ``make check-bist`` on revision B1's routed netlist of each grade, at
+the grade's core clock.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Run on the final netlist
-     - Result
+     - Result in both grades
    * - Codes 0000 to 1111 against the description
      - 16 of 16 as described
    * - BIST with all macros working
@@ -570,8 +549,8 @@ Physical data
    * - Item
      - Value
    * - Outline
-     - A rectangle 1.3 wide by 1 tall, 154.602 x 119.070 um from the first scan netlist. The
-       abstract gives the final figure.
+     - A rectangle 1.3 wide by 1 tall, 154.602 x 119.070 um in both grades, as the abstract of
+       revision B1 gives it (``make check-abstract``)
    * - West pins
      - M4, in the order request, return, acknowledgement
    * - East pins
@@ -591,12 +570,14 @@ Register-file abstract
 
 The layout was placed, routed and checked with a modified copy of the 128x64 register file's
 abstract, made at build time. The kit's abstract puts the macro's M4 supply bars 24 nm from its
-signal pins, and with it the router left 1,482 markers, 1,445 of them on M4 at those pins. The
-copy trims the supply bars to the span of the macro's obstruction. Its size, signal pins and
-obstructions are unchanged. The hand-off GDS leaves the macros empty, so the real macro's layout
-decides. You must confirm with the macro's owner that the real macro keeps its supply metal on
-M4 clear of the signal pins by at least the span of the obstruction, as the modified abstract
-assumes. The 64x64 register file uses the kit's abstract unchanged.
+signal pins, closer than M4's spacing rules allow a wire that reaches a pin beside a bar, so the
+router can't close the wires at those pins. The copy trims the supply bars to the span of the
+macro's obstruction. Its size, signal pins and obstructions are unchanged. With it the router
+leaves no marker on revision B1's layout of either grade. The hand-off GDS leaves the macros
+empty, so the real macro's layout decides. You must confirm with the macro's owner that the real
+macro keeps its supply metal on M4 clear of the signal pins by at least the span of the
+obstruction, as the modified abstract assumes. The 64x64 register file uses the kit's abstract
+unchanged.
 
 
 Power and IR drop
@@ -645,14 +626,17 @@ those straps.
      - 18
      - 2 M9 straps
 
-At its peak workload, full-rate line reads and writes together, the block draws 23.8 mW at the
-typical corner and 0.7 V. That is 33.9 mA, drawn from VDD and returned through VSS. At 1.25
-times the workload it is 29.7 mW, or 42.4 mA a rail.
+At its peak workload, full-rate line reads and writes together, the block draws 14.95 mW at
+the typical corner and 0.7 V in revision B1's whole sign-off of the 800 MHz grade with
+``--record`` (release 1.3.1). That is 21.4 mA, drawn from VDD and returned through VSS. At 1.25
+times the workload it is 18.8 mW, or 26.9 mA a rail, in the flow's own analysis.
 
 The static drop limit is 3% of the supply per rail at 1.25 times the workload. The block is flat
 and fed straight from the bumps, so the whole limit is the share of the block's grid. Drop in
 the package and the bumps is your share. The sign-off run checks the drop at the workload
-against 2.4%, and the flow's own analysis of the final layout gives it at both scales.
+against 2.4%, and the flow's own analysis of the final layout gives it at both scales. The
+table gives both for revision B1's layout of the 800 MHz grade: the sign-off rows from its
+whole sign-off with ``--record``, and the flow rows from ``make handoff-ir`` after it.
 
 .. list-table::
    :header-rows: 1
@@ -668,59 +652,60 @@ against 2.4%, and the flow's own analysis of the final layout gives it at both s
    * - VDD
      - sign-off
      - 1.00
-     - 33.9
-     - 8.03
-     - 1.15%
+     - 21.4
+     - 5.38
+     - 0.77%
      - 2.4%
    * - VDD
      - flow
      - 1.00
-     - 34.0
-     - 7.77
-     - 1.11%
+     - 21.4
+     - 5.64
+     - 0.81%
      - 2.4%
    * - VDD
      - flow
      - 1.25
-     - 42.4
-     - 9.71
-     - 1.39%
+     - 26.9
+     - 7.05
+     - 1.01%
      - 3.0%
    * - VSS
      - sign-off
      - 1.00
-     - 33.9
-     - 9.65
-     - 1.38%
+     - 21.4
+     - 8.39
+     - 1.20%
      - 2.4%
    * - VSS
      - flow
      - 1.00
-     - 34.0
-     - 10.30
-     - 1.47%
+     - 21.4
+     - 9.25
+     - 1.32%
      - 2.4%
    * - VSS
      - flow
      - 1.25
-     - 42.4
-     - 12.90
-     - 1.84%
+     - 26.9
+     - 11.60
+     - 1.65%
      - 3.0%
 
 The flow's analysis (``make ir``) takes the final database with its extracted parasitics and
 the switching activity of the workload simulated on the final netlist, over the same steady
 window that the testbench measures. It then scales every instance's power by 1.25 and solves
 both rails again. At the workload it agrees with the sign-off run to within 0.3 mV on VDD and
-0.7 mV on VSS. The worst VSS point of the sign-off run is the write-staging macro in the
+0.9 mV on VSS. The worst VSS point of the sign-off run is the write-staging macro in the
 south-east corner, at (148, 16) um, about 63 um from the nearest VSS bump at (125, 75) um, while
-a VDD bump sits 25 um from it. The figures are from
-the fourth whole sign-off run (commit 0d49572), and the hand-off view ``idmap_ir.txt`` holds
-them with the bump map. ``make handoff-ir`` writes it again after a sign-off run.
+a VDD bump sits 25 um from it, in both grades. The hand-off view ``idmap_ir.txt`` of each grade
+holds these figures with the bump map. ``make handoff-ir`` writes it again after a sign-off run.
 
 In the 1 GHz grade a register file keeps the energy of an access, so read and written every cycle
-it counts 1.875 mW. The block draws 29.6 mW at the workload, 42.3 mA a rail, and 37.2 mW at 1.25
-times it. The figures are from that grade's whole sign-off run and its ``idmap_ir.txt``:
+it counts 1.875 mW. In revision B1's whole sign-off of that grade with ``--record`` the block
+draws 18.83 mW at the workload, 26.9 mA a rail. At 1.25 times the workload it is 23.8 mW, or
+34.0 mA, in the flow's own analysis. The table gives that run's drops and those of
+``make handoff-ir`` after it:
 
 .. list-table::
    :header-rows: 1
@@ -736,30 +721,30 @@ times it. The figures are from that grade's whole sign-off run and its ``idmap_i
    * - VDD
      - sign-off
      - 1.00
-     - 42.3
-     - 8.29
-     - 1.18%
+     - 26.9
+     - 6.72
+     - 0.96%
      - 2.4%
    * - VDD
      - flow
      - 1.25
-     - 53.1
-     - 10.40
-     - 1.49%
+     - 34.0
+     - 8.65
+     - 1.24%
      - 3.0%
    * - VSS
      - sign-off
      - 1.00
-     - 42.3
-     - 12.00
-     - 1.72%
+     - 26.9
+     - 10.60
+     - 1.51%
      - 2.4%
    * - VSS
      - flow
      - 1.25
-     - 53.1
-     - 16.20
-     - 2.32%
+     - 34.0
+     - 14.60
+     - 2.09%
      - 3.0%
 
 Spare cells
@@ -769,8 +754,9 @@ Both grades carry spare cells for a fix on the metal masks alone. They stand in 
 grid of 18.8 by 19.1 um over the rows, named ``spare_<row>_<column>_<n>``. The grid's columns run
 along both core edges and down the middle of each channel between the north macros. A module
 that would fall on a macro is left out, and one in a macro's halo or in the port strips along
-the west and east edges moves clear of it. Every logic cell is within 16.5 um of a free spare of
-each type. Each module holds these 24 cells:
+the west and east edges moves clear of it. The grid is laid out for a reach of 16.5 um, and on
+revision B1's layouts every logic cell is within 16.1 um of a free spare of each type at 800 MHz
+and within 16.4 um at 1 GHz (``make check-spares``). Each module holds these 24 cells:
 
 .. list-table::
    :header-rows: 1
@@ -805,13 +791,13 @@ each type. Each module holds these 24 cells:
      - 1 each
      - Ties for the module's inputs
 
-The flip-flops, the latch, the clock gate and the one-input cells are tied low, and the inputs of
-the wider gates high. The clock gate's clock, enable and test enable are all tied low, so it never
-toggles and has no scan or hold role while it is unused. Every output is left open. The logic
-gates and ties are marked ``dont_touch`` in the database, so no repair step resizes or removes
-them. The 984 cells take 114.2 um2, 0.66% of the core (``make check-spares``). A spare that a
-revision puts to use joins the logic, and a used spare flip-flop must be on a scan chain, so the
-scan checks leave out only a spare flip-flop whose clock pin is tied.
+The inputs of the flip-flops, the latch, the clock gate and the one-input cells are tied low, apart
+from the clock gate's clock pin (see Clocks for new flip-flops), and the inputs of the wider gates
+high. Every output is left open. The logic gates and ties are marked ``dont_touch`` in the
+database, so no repair step resizes or removes them. The 984 cells take 114.2 um2, 0.66% of the
+core, in both grades (``make check-spares``). A spare that a revision puts to use joins the logic,
+and a used spare flip-flop must be on a scan chain, so the scan checks leave out only a spare
+flip-flop whose clock pin is tied and a spare clock gate with no load.
 
 Clocks for new flip-flops
 -------------------------
@@ -836,7 +822,10 @@ spare gate's clock pin is on an ungated ``clk`` net. It fails when a module is m
 from an ungated leaf of a clock that it serves, which is one with a register, gated or not,
 within 25 um of the module. The limit is the spare reach
 of 16.5 um, which is up to 23.3 um along the tracks, with a little added. A 25 um stub adds about
-3.6 fF to the leaf and under 3 ps to the new flip-flop's clock.
+3.6 fF to the leaf and under 3 ps to the new flip-flop's clock. On revision B1's layouts the
+farthest module that the check judges is 24.6 um from an ungated ``fab_clk`` leaf at 800 MHz
+(``spare_0_5``) and 23.9 um from an ungated ``tap_tck`` leaf at 1 GHz (``spare_0_3``), and every
+free spare gate's clock pin is on an ungated ``clk`` net in both.
 
 Hand-off views
 ==============
@@ -929,19 +918,25 @@ on the netlist and parasitics with their SDC.
 Note the following when you use a model:
 
 * Its arcs count from the block's ``clk``, ``fab_clk`` and ``tap_tck`` pins and include the
-  block's own clock tree. An input therefore has a large hold requirement, for example
-  225 ps after the clock edge at ``clk`` for ``l2_req_addr[10]`` in ``idmap_func_ss.lib``.
+  block's own clock tree. An input therefore has a large hold requirement. In revision B1's
+  ``idmap_func_ss.lib``, for example, ``l2_req_addr[10]`` needs 201.0 ps after the clock edge at
+  ``clk`` in the 800 MHz grade and 119.1 ps in the 1 GHz grade, for a rising input at zero clock
+  and input slew.
 * Its setup and hold checks already contain the block's 5% derates. Its delay arcs
   (clock to output) do not, so apply the chip's 5% OCV derate to them as to any cell.
 * ``rst_n`` in function is bounded by a maximum delay that ignores clock latency. A model
-  can't hold such a bound, and its setup figure for this input is optimistic by the clock tree's
-  latency (291 ps at SS). Drive it as the asynchronous reset described under Resets.
+  can't hold such a bound, and its setup figure for this input is optimistic by about the clock
+  tree's latency. At SS the functional model of revision B1 reads 303.5 ps more setup slack on
+  ``rst_n`` than the routed block in the 800 MHz grade and 287.1 ps more in the 1 GHz grade
+  (``make check-models``). Drive it as the asynchronous reset described under Resets.
 
 Checks
 ------
 
 Three checks judge the views as they stand in the grade's ``build/GRADE/handoff``. Each was seen to fail on a
-planted fault.
+planted fault. The results are those of revision B1's views in both grades, from its own checks
+(``make check-handoff``), and the planted faults fail in the faults check of each grade's whole
+sign-off with ``--record`` (release 1.3.1).
 
 .. list-table::
    :header-rows: 1
@@ -949,28 +944,25 @@ planted fault.
 
    * - Target
      - What it compares
-     - Result in the fourth whole sign-off run (commit 0d49572)
+     - Result on revision B1's views
    * - ``make check-sdc``
      - Reads each mode's SDC in a fresh timing session against the final netlist. Any message
        after the read, a sourced file or a helper call fails it.
-     - 4 of 4 modes read cleanly, 3 clocks each. Fails on a misspelt port.
+     - 4 of 4 modes read cleanly, 3 clocks each, in both grades. Fails on a misspelt port.
    * - ``make check-models``
      - Times every port of the routed block (final netlist, its parasitics, the mode's SDC) and
        of each model in a wrapper netlist, with the same port constraints. The setup and hold
        slack of each port must agree, with the model at most 2 ps optimistic and 10 ps
        pessimistic.
-     - 5 models, 8,414 arcs within the tolerance at each grade. The largest difference is
-       1.5 ps at SS, 0.9 ps at TT and 0.6 ps at FF at 800 MHz, and 0.9, 0.8 and 0.6 ps at 1 GHz,
-       with no arc more than 0.2 ps optimistic (models written again on the same layouts, Timing
-       models and the sign-off timer, in the run records). Fails on a hold arc made 30 ps
-       optimistic.
+     - 5 models, 8,424 arcs within the tolerance in each grade. The largest difference is
+       0.7 ps at SS, TT and FF at 800 MHz, and 1.2, 0.8 and 0.5 ps at 1 GHz, with no arc more
+       than 0.3 ps optimistic. Fails on a hold arc made 30 ps optimistic.
    * - ``make check-abstract``
      - Holds the abstract to the final DEF and GDS: size, pin names and count, pin layers,
        edges and shapes, and blocked layers.
      - 154.602 x 119.07 um, 910 pins: 347 on M4 at the west edge, 432 on M4 at the east
-       edge, 129 on M5 at the south edge, and VDD and VSS in 42 shapes on M9. M1 to M9 are
-       blocked. It first failed in that run, because the GDS was not yet streamed, and passed
-       on the same files once it was. Fails on a pin moved to M3.
+       edge, 129 on M5 at the south edge, and VDD and VSS in 42 shapes on M9, in both grades.
+       M1 to M9 are blocked. Fails on a pin moved to M3.
 
 In ``make check-models`` the port delays count from the clock ports rather than from the
 reference registers, because a model has no inner pins. Its slacks are therefore not the
@@ -978,7 +970,8 @@ sign-off's port slacks, and negative hold slacks there are expected. ``make chec
 runs all three checks.
 
 The test registers are those of the interface specification. The IR figures are the static
-drop per rail from the block's sign-off run at the peak workload, and they are estimates.
+drop per rail from the grade's sign-off run and the flow's analysis at the peak workload, and
+they are estimates.
 
 A chip-level DRC or LVS must read the kit's macro views as well, because the GDS leaves the
 macros empty.
@@ -986,12 +979,13 @@ macros empty.
 Open items
 ==========
 
-* The 1 GHz grade is not signed off either. The bench passes every run at 1.0 ns, and the
-  grade's mutant score is 23 of 30 as at 800 MHz, with the same seven survivors.
-* The block is not signed off. The sign-off command ends with SIGNOFF OPEN, because the bench
-  catches 23 of 30 drawn mutants against 26 asked. Every other check passed. The seven
-  survivors and why no test at the ports sees them are in the verification plan (Mutants and
-  coverage).
+* The block is not signed off in either grade. Revision B1's whole sign-off of the 800 MHz
+  grade with ``--record`` (release 1.3.1) ends with SIGNOFF OPEN, because the bench catches 24
+  of 30 drawn mutants against the 26 asked. Every other check passed, the planted faults of the
+  own checks among them. The six survivors and why no test at the ports sees them are in the
+  verification plan (Mutants and coverage).
+* The whole sign-off of the 1 GHz grade with ``--record`` ends the same way, SIGNOFF OPEN on
+  the same 24 of 30 mutants and the same six survivors, with every other check passed.
 * The register files' layout rests on the modified 128x64 abstract described under
   Register-file abstract. Confirm the supply clearance with the macro's owner.
 * Power and IR drop are estimates, because the macros are abstract views with typical-only
