@@ -696,10 +696,11 @@ The flow's analysis (``make ir``) takes the final database with its extracted pa
 the switching activity of the workload simulated on the final netlist, over the same steady
 window that the testbench measures. It then scales every instance's power by 1.25 and solves
 both rails again. At the workload it agrees with the sign-off run to within 0.3 mV on VDD and
-0.9 mV on VSS. The worst VSS point of the sign-off run is the write-staging macro in the
-south-east corner, at (148, 16) um, about 63 um from the nearest VSS bump at (125, 75) um, while
-a VDD bump sits 25 um from it, in both grades. The hand-off view ``idmap_ir.txt`` of each grade
-holds these figures with the bump map. ``make handoff-ir`` writes it again after a sign-off run.
+0.9 mV on VSS at 800 MHz, and within 0.2 and 1.1 mV at 1 GHz. The worst VSS point of the
+sign-off run is the write-staging macro in the south-east corner, at (148, 16) um, about 63 um
+from the nearest VSS bump at (125, 75) um, while a VDD bump sits 25 um from it, in both grades.
+The hand-off view ``idmap_ir.txt`` of each grade holds these figures with the bump map.
+``make handoff-ir`` writes it again after a sign-off run.
 
 In the 1 GHz grade a register file keeps the energy of an access, so read and written every cycle
 it counts 1.875 mW. In revision B1's whole sign-off of that grade with ``--record`` the block
