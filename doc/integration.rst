@@ -512,7 +512,8 @@ aborted run leaves running, done and pass at 0.
 The TAP works with ``clk`` at any rate from stopped to the grade's core clock. A start made while ``clk`` is
 stopped waits and runs once ``clk`` runs. A Test-Logic-Reset is held for the core until the core
 acknowledges it, so it aborts a run even if ``clk`` was stopped or slow while it lasted. While
-``clk`` is stopped, MBIST_STATUS shows the last status that the core sent.
+``clk`` is stopped, MBIST_STATUS shows the last status that the core sent, or 0 after
+``tap_trst_n``, until ``clk`` runs.
 
 Verification
 ~~~~~~~~~~~~

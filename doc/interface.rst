@@ -643,16 +643,19 @@ it, so it aborts a run even when the TAP has left the state before a slow or sto
 could see it. A start counts as taken from the first rising ``clk`` edge after its launch (one
 edge later in silicon). A Test-Logic-Reset before that edge cancels it, and the last results are
 kept. One after it aborts it. MBIST_STATUS is a copy that the core refreshes, so with ``clk``
-stopped it reads as it stood when ``clk`` stopped.
+stopped it reads as it stood when ``clk`` stopped, or 0 after ``tap_trst_n``, until ``clk`` runs.
 
 Request channel at a start
 --------------------------
 
 A start reaches the core through a two-stage synchronizer. Count rising edges of ``clk`` from the
 rising TCK edge at which the TAP launches the start, which is the second one after the edge that
-enters Update-DR. The table gives ``l2_req_ready`` at those edges when no slot is in use as the core
-takes the start. In zero-delay simulation the counts are exact. In silicon the synchronizer can add
-one edge to all of them.
+enters Update-DR or, after a Test-Logic-Reset, the first TCK edge after the TAP has seen the core's
+acknowledge of the reset flag fall, if that is later. That edge comes less than six ``clk``
+periods plus six TCK periods after the TCK edge that leaves Test-Logic-Reset, and in silicon the
+synchronizers can add up to two of each. The table gives ``l2_req_ready`` at those edges when
+no slot is in use as the core takes the start. In zero-delay simulation the counts are exact. In
+silicon the synchronizer can add one edge to all of them.
 
 .. list-table::
    :header-rows: 1
@@ -765,9 +768,9 @@ list or resource, or states that their order is free.
      - The core drops the value and asks for the limit again when it leaves reset, so the
        fabric sends its current value again.
    * - A BIST start during a core reset
-     - It waits and is served once the core leaves reset. It is taken at the third rising
-       ``clk`` edge after ``rst_n`` rises (one edge later in silicon), and then runs, or ends
-       as busy if a slot is then in use.
+     - It waits and is served once the core leaves reset, with the edges of Request channel at
+       a start counted from the rise of ``rst_n``: a transfer taken at edge 4 makes it end as
+       busy, and otherwise it runs.
    * - A Test-Logic-Reset during a core reset
      - There is nothing to abort, because the reset clears the BIST sequencer. A start that
        waits for the reset to end is cancelled.

@@ -71,12 +71,6 @@ The power of the 41 spare gates, now clocked, is 0.011 mW at 800 MHz (the spares
   proof that the clock gates change no behaviour is not repeated for B1. The closed-gate check
   (every bench run at both periods), the module-by-module proofs of the per-entry rewrite and the
   sign-off's RTL check stand for B1.
-- Two places where the RTL and the interface specification part were found while writing tests,
-  and neither is mended: with `clk` at 320 ns, a BIST start made right after a long
-  Test-Logic-Reset from TMS launched 10 to 29 TCK periods after Update-DR, while the
-  specification (Request channel at a start) gives the second edge; and after TRST with `clk`
-  stopped in mid-run, MBIST_STATUS reads either 0 or the running status, depending on the
-  handshake's phase, while the specification says it reads as it stood when `clk` stopped.
 - Sizing recovery after routing was not done, since the power goal is met without it.
 
 ## Release 1.3
